@@ -1,0 +1,127 @@
+# ============================================================================
+# Makefile
+# Monocacy-LPM build, flow stages and checks
+# ============================================================================
+
+SHELL       := /bin/bash
+BUILD       := build
+THREADS     ?= 4
+OPENROAD    ?= openroad
+YOSYS       ?= yosys
+export THREADS
+
+PORT        := lpm_port
+TOP         := lpm_top
+PORT_DIR    := $(BUILD)/$(PORT)
+TOP_DIR     := $(BUILD)/$(TOP)
+
+RTL_PORT    := $(shell python3 scripts/filelist.py designs/lpm_port.json rtl)
+RTL_TOP     := $(shell python3 scripts/filelist.py design.json rtl)
+SIM_MODELS  := sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v
+FLOW_COMMON := flow/platform.tcl
+
+STAMP       := scripts/stamp
+OR_RUN       = $(OPENROAD) -exit -no_init -threads $(THREADS)
+
+.PHONY: all test ci model synth port top place signoff views clean FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Checks that need only the sources
+# ----------------------------------------------------------------------------
+
+test:
+	bash scripts/test.sh
+
+model:
+	sh model/run.sh
+
+# ----------------------------------------------------------------------------
+# Partition: synthesis to placement
+# ----------------------------------------------------------------------------
+
+$(PORT_DIR)/synth.stamp: FORCE
+	@STAMP_VARS="$(THREADS)" $(STAMP) $@ $(RTL_PORT) flow/synth.tcl flow/synth.ys.tcl $(FLOW_COMMON)
+
+$(PORT_DIR)/1_synth.v: $(PORT_DIR)/synth.stamp
+	DESIGN=$(PORT) OUT=$(PORT_DIR) RTL="$(RTL_PORT)" $(YOSYS) -c flow/synth.tcl > $(PORT_DIR)/1_synth.log 2>&1 \
+	    || { tail -20 $(PORT_DIR)/1_synth.log; exit 1; }
+
+$(PORT_DIR)/floorplan.stamp: FORCE
+	@$(STAMP) $@ flow/floorplan_port.tcl flow/scan_swap.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
+
+$(PORT_DIR)/2_floorplan.odb: $(PORT_DIR)/1_synth.v $(PORT_DIR)/floorplan.stamp
+	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/floorplan_port.tcl > $(PORT_DIR)/2_floorplan.log 2>&1 \
+	    || { tail -20 $(PORT_DIR)/2_floorplan.log; exit 1; }
+
+$(PORT_DIR)/pdn.stamp: FORCE
+	@$(STAMP) $@ flow/pdn_port.tcl $(FLOW_COMMON)
+
+$(PORT_DIR)/3_pdn.odb: $(PORT_DIR)/2_floorplan.odb $(PORT_DIR)/pdn.stamp
+	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/pdn_port.tcl > $(PORT_DIR)/3_pdn.log 2>&1 \
+	    || { tail -20 $(PORT_DIR)/3_pdn.log; exit 1; }
+
+$(PORT_DIR)/place.stamp: FORCE
+	@$(STAMP) $@ flow/place.tcl flow/scan_stitch.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
+
+$(PORT_DIR)/4_place.odb: $(PORT_DIR)/3_pdn.odb $(PORT_DIR)/place.stamp
+	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/place.tcl > $(PORT_DIR)/4_place.log 2>&1 \
+	    || { tail -20 $(PORT_DIR)/4_place.log; exit 1; }
+
+$(PORT_DIR)/abstract.stamp: FORCE
+	@$(STAMP) $@ flow/abstract.tcl $(FLOW_COMMON)
+
+$(PORT_DIR)/lpm_port.lef: $(PORT_DIR)/4_place.odb $(PORT_DIR)/abstract.stamp
+	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/abstract.tcl > $(PORT_DIR)/abstract.log 2>&1 \
+	    || { tail -20 $(PORT_DIR)/abstract.log; exit 1; }
+
+port-synth: $(PORT_DIR)/1_synth.v
+port-floorplan: $(PORT_DIR)/2_floorplan.odb
+port-pdn: $(PORT_DIR)/3_pdn.odb
+port-place: $(PORT_DIR)/4_place.odb
+port-abstract: $(PORT_DIR)/lpm_port.lef
+
+# ----------------------------------------------------------------------------
+# Top: synthesis to placement, on the partition's abstract
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/synth.stamp: FORCE
+	@STAMP_VARS="$(THREADS)" $(STAMP) $@ $(RTL_TOP) flow/synth.tcl flow/synth.ys.tcl $(FLOW_COMMON)
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.stamp
+	DESIGN=$(TOP) OUT=$(TOP_DIR) RTL="$(RTL_TOP)" $(YOSYS) -c flow/synth.tcl > $(TOP_DIR)/1_synth.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/1_synth.log; exit 1; }
+
+$(TOP_DIR)/floorplan.stamp: FORCE
+	@$(STAMP) $@ flow/floorplan_top.tcl flow/scan_swap.tcl constraints/lpm_top.sdc $(FLOW_COMMON)
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(PORT_DIR)/lpm_port.lef $(TOP_DIR)/floorplan.stamp
+	DESIGN=$(TOP) OUT=$(TOP_DIR) PORT_DIR=$(PORT_DIR) $(OR_RUN) flow/floorplan_top.tcl > $(TOP_DIR)/2_floorplan.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/2_floorplan.log; exit 1; }
+
+$(TOP_DIR)/pdn.stamp: FORCE
+	@$(STAMP) $@ flow/pdn_top.tcl $(FLOW_COMMON)
+
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/pdn.stamp
+	DESIGN=$(TOP) OUT=$(TOP_DIR) PORT_DIR=$(PORT_DIR) $(OR_RUN) flow/pdn_top.tcl > $(TOP_DIR)/3_pdn.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/3_pdn.log; exit 1; }
+
+$(TOP_DIR)/place.stamp: FORCE
+	@$(STAMP) $@ flow/place.tcl flow/scan_stitch.tcl constraints/lpm_top.sdc $(FLOW_COMMON)
+
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/place.stamp
+	DESIGN=$(TOP) OUT=$(TOP_DIR) PORT_DIR=$(PORT_DIR) $(OR_RUN) flow/place.tcl > $(TOP_DIR)/4_place.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/4_place.log; exit 1; }
+
+top-synth: $(TOP_DIR)/1_synth.v
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-pdn: $(TOP_DIR)/3_pdn.odb
+top-place: $(TOP_DIR)/4_place.odb
+
+synth: port-synth top-synth
+place: port-place top-place
+
+clean:
+	rm -rf $(BUILD)/$(PORT) $(BUILD)/$(TOP)
+
+FORCE:

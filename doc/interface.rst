@@ -1,0 +1,530 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports, registers and behaviour at the block's pins
+.. ===========================================================================
+
+=========================
+Monocacy-LPM interface
+=========================
+
+1 Overview
+==========
+
+``lpm_top`` is the downstream side of a PCIe Gen5 fanout switch with four x4
+downstream ports. It takes routed TLPs from the switch core on four 128-bit
+streams, holds them in per-port queues, releases them in PCIe order against
+the link partner's credits, and manages the power state of each link. This
+document gives everything that is seen at the pins of ``lpm_top`` and in its
+registers. A testbench that drives and checks only these pins is written from
+it. The internal partition ``lpm_port`` is described in the plan.
+
+All times are in cycles of ``core_clk`` unless stated. An edge means a rising
+edge of the named clock. A signal is *sampled at edge t* when its value just
+before edge t is the one taken. A registered output *changes at edge t* when
+its new value is seen just after edge t.
+
+2 Clocks and resets
+===================
+
+The block has two clocks and two resets, listed in the table below.
+
+============== ====== ========================================================
+Port           Dir    Function
+============== ====== ========================================================
+core_clk       in     Core clock, 1.0 GHz. Every port except ``ahb_*``.
+fabric_clk     in     Register file clock, 250 MHz, asynchronous to core.
+core_rst_n     in     Core domain reset, asynchronous, active low.
+fabric_rst_n   in     Fabric domain reset, asynchronous, active low.
+scan_en        in     Scan shift enable. Low in function mode.
+test_mode      in     Test mode. Bypasses the reset synchronizers. Low in
+                      function mode.
+scan_in[34:0]  in     Scan chain inputs.
+scan_out[34:0] out    Scan chain outputs.
+============== ====== ========================================================
+
+Each reset is synchronized to its own clock inside the block. Assertion takes
+effect at once; release takes effect on the second edge of the clock after
+the pin rises. The two resets are independent, and either may be applied
+alone while the other domain keeps running.
+
+2.1 Core reset alone
+--------------------
+
+While the core domain is in reset, and in the first cycle after:
+
+* every ``sw<n>_tlp_ready`` is low, so no TLP is accepted;
+* every ``sw<n>_credit_init`` is high;
+* every ``dl<n>_tl_reset`` is high, every ``dl<n>_tlp_valid`` is low and no
+  power request or answer is driven (``dl<n>_l0s_req``, ``dl<n>_exit_req``,
+  ``dl<n>_l12_allow``, ``dl<n>_l1_accept`` and ``dl<n>_l1_reject`` are low);
+* ``up_l1_req`` and ``up_exit_req`` are low and ``up_ltr_valid`` is low.
+
+Every queued TLP is discarded. The switch core reloads its counts of this
+port's credits (section 4.3) while ``sw<n>_credit_init`` is high. The
+data-link layer takes the link down while ``dl<n>_tl_reset`` is high and
+initializes flow control again, so the block's counts of the link partner's
+credits restart at the next rise of ``dl<n>_link_up``.
+
+``sw<n>_credit_init`` falls at most 8 cycles after ``core_rst_n`` rises.
+``sw<n>_tlp_ready`` rises in the cycle after ``sw<n>_credit_init`` falls, or
+later. The power unit keeps no link state across a reset. From the first
+cycle after reset it follows the state reported on ``dl<n>_pm_state``: a
+link that is in L1 when the reset ends gets an exit request as soon as a TLP
+for it queues.
+
+The core domain then asks the fabric domain for a full configuration
+transfer. Until it arrives, the core runs the reset values of the
+configuration registers. Within 2 us of the end of a core reset, the core
+runs the values that a register read returns. The event counters restart at
+zero.
+
+2.2 Fabric reset alone
+----------------------
+
+While the fabric domain is in reset, ``ahb_hreadyout`` is low and no AHB
+transfer is accepted. ``ahb_hreadyout`` rises on the second ``fabric_clk``
+edge after ``fabric_rst_n`` rises. Every register returns to its reset value,
+and the reset values are then transferred to the core domain within 2 us.
+Traffic and power management in the core domain go on without a break,
+running the configuration held before the reset until the reset values
+arrive. Status values read in the first 2 us after a fabric reset may be
+zero.
+
+A reset of either domain in the middle of a configuration or status transfer
+loses no word: the transfer that was cut off is repeated.
+
+3 Ports
+=======
+
+Per-port signals carry the port number n (0 to 3) after their prefix.
+
+3.1 Switch-core stream and credits (``sw<n>_``)
+-----------------------------------------------
+
+The switch core sends routed TLPs for port n on a 128-bit valid/ready
+stream. A beat is transferred in a cycle in which both ``sw<n>_tlp_valid``
+and ``sw<n>_tlp_ready`` are high.
+
+===================== ==== ===================================================
+Port                  Dir  Function
+===================== ==== ===================================================
+sw<n>_tlp_valid       in   Beat valid.
+sw<n>_tlp_ready       out  Beat accepted. High whenever the port is out of
+                           reset and ``sw<n>_credit_init`` is low.
+sw<n>_tlp_sop         in   First beat of a TLP (the header beat).
+sw<n>_tlp_eop         in   Last beat of a TLP.
+sw<n>_tlp_last_dw[1:0] in  On the last beat, the index of the last valid
+                           DW (0 to 3). Ignored on other beats.
+sw<n>_tlp_data[127:0] in   Beat data. DW0 is bits 31:0, DW3 bits 127:96.
+sw<n>_credit_init     out  High while the switch core must reload its
+                           credit counts for this port (section 2.1).
+sw<n>_cr_hdr[2:0]     out  Header credit return, one pulse a credit. Bit 0
+                           posted, bit 1 non-posted, bit 2 completion.
+sw<n>_cr_data[2:0]    out  Data credit return, one pulse a credit (16 bytes),
+                           bits as for ``sw<n>_cr_hdr``.
+===================== ==== ===================================================
+
+The header always occupies the whole first beat, so a 3DW header leaves DW3
+unused, and payload starts on the next beat. A TLP with no payload is one
+beat, with ``sop`` and ``eop`` both high and ``last_dw`` of 2 (3DW header) or
+3 (4DW header). The largest payload is 512 bytes, or 32 beats. Beats of one
+TLP are contiguous, but ``sw<n>_tlp_valid`` may be low between them.
+
+The switch core sends a TLP only when it holds enough of this port's
+credits. The credits of each port, advertised at every rise of
+``sw<n>_credit_init`` and counted in the table below, are fixed.
+
+============= ======= ==========================================================
+Class         Headers Data credits (16 bytes each)
+============= ======= ==========================================================
+Posted        64      128
+Non-posted    32      32
+Completion    32      96
+============= ======= ==========================================================
+
+A TLP takes one header credit of its class and one data credit for each
+payload beat. Each credit is returned by one pulse on ``sw<n>_cr_hdr`` or
+``sw<n>_cr_data`` when the block has read the row that held it. At most one
+header credit and one data credit are returned in a cycle. A TLP sent beyond
+the credits is not detected and corrupts the queues. In a cycle with
+``sw<n>_credit_init`` high no credit is returned. All credits are back once
+the port has released every TLP that it accepted.
+
+The table above gives the non-posted and completion header credits for
+``ORDER_ENTRIES`` = 64. The sized value of ``ORDER_ENTRIES`` is given in the
+plan; the non-posted and completion header credits are each
+``ORDER_ENTRIES/2``.
+
+3.2 Data-link stream, credits and power management (``dl<n>_``)
+---------------------------------------------------------------
+
+Each port drives its data-link layer with a stream in the same format as
+``sw<n>_``, and takes the link partner's credit limits, link state, power
+handshakes and LTR from it.
+
+======================= ==== =================================================
+Port                    Dir  Function
+======================= ==== =================================================
+dl<n>_tlp_valid         out  Beat valid.
+dl<n>_tlp_ready         in   Beat accepted by the data-link layer.
+dl<n>_tlp_sop           out  First beat of a TLP.
+dl<n>_tlp_eop           out  Last beat of a TLP.
+dl<n>_tlp_last_dw[1:0]  out  On the last beat, the index of the last valid DW.
+dl<n>_tlp_data[127:0]   out  Beat data.
+dl<n>_link_up           in   Data-link layer up; flow control initialized.
+dl<n>_fc_ph[7:0]        in   Posted header credit limit.
+dl<n>_fc_pd[11:0]       in   Posted data credit limit.
+dl<n>_fc_nph[7:0]       in   Non-posted header credit limit.
+dl<n>_fc_npd[11:0]      in   Non-posted data credit limit.
+dl<n>_fc_cplh[7:0]      in   Completion header credit limit.
+dl<n>_fc_cpld[11:0]     in   Completion data credit limit.
+dl<n>_fc_infinite[5:0]  in   Partner advertised infinite credits: bits PH,
+                             PD, NPH, NPD, CPLH, CPLD from bit 0.
+dl<n>_tl_reset          out  Transaction layer in reset (section 2.1).
+dl<n>_pm_state[2:0]     in   Link power state reported by the LTSSM.
+dl<n>_l0s_req           out  Request transmitter L0s.
+dl<n>_l1_req            in   Endpoint's L1 request, one pulse a request.
+dl<n>_l1_accept         out  Accept the L1 request, one pulse.
+dl<n>_l1_reject         out  Reject the L1 request, one pulse.
+dl<n>_exit_req          out  Request L1 exit.
+dl<n>_l12_allow         out  L1.2 permitted.
+dl<n>_ltr_valid         in   The endpoint reports a latency requirement.
+dl<n>_ltr_value[9:0]    in   LTR latency value.
+dl<n>_ltr_scale[2:0]    in   LTR latency scale.
+======================= ==== =================================================
+
+The link power states on ``dl<n>_pm_state`` and ``up_link_state`` are coded
+as follows.
+
+====== ===============================================================
+Code   State
+====== ===============================================================
+0      L0
+1      L0s (transmitter or receiver)
+2      L1.0
+3      L1.1
+4      L1.2
+5      Recovery
+6      Detect, polling or configuration (link not up)
+7      Reserved, taken as 6
+====== ===============================================================
+
+"In L1" means a code of 2, 3 or 4.
+
+3.3 Upstream power management (``up_``)
+---------------------------------------
+
+========================= ==== ================================================
+Port                      Dir  Function
+========================= ==== ================================================
+up_l1_req                 out  All four ports sleep; upstream L1 may be
+                               requested.
+up_exit_req               out  A downstream port is leaving L1; the upstream
+                               link must leave L1.
+up_ltr_valid              out  At least one port reports a latency
+                               requirement.
+up_ltr_value[9:0]         out  Smallest downstream LTR, value.
+up_ltr_scale[2:0]         out  Smallest downstream LTR, scale.
+up_link_state[2:0]        in   Upstream link power state, coded as
+                               ``dl<n>_pm_state``.
+========================= ==== ================================================
+
+3.4 Register file (``ahb_``)
+----------------------------
+
+The register file is an AHB-Lite slave with a 32-bit data bus, clocked by
+``fabric_clk``. Every transfer completes with no wait state, except the
+two-cycle ERROR response of section 5.
+
+==================== ==== ====================================================
+Port                 Dir  Function
+==================== ==== ====================================================
+ahb_hsel             in   Slave select.
+ahb_haddr[11:0]      in   Byte address.
+ahb_htrans[1:0]      in   Transfer type. NONSEQ and SEQ start a transfer.
+ahb_hwrite           in   Write.
+ahb_hsize[2:0]       in   Transfer size. Only 2 (word) is supported.
+ahb_hwdata[31:0]     in   Write data, in the data phase.
+ahb_hready           in   Previous transfer on the bus has completed.
+ahb_hreadyout        out  This slave's transfer has completed.
+ahb_hresp            out  ERROR response.
+ahb_hrdata[31:0]     out  Read data.
+==================== ==== ====================================================
+
+An address phase is taken in a cycle with ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` high.
+
+4 Behaviour
+===========
+
+4.1 Classification and queues
+-----------------------------
+
+The header beat's DW0 holds Fmt in bits 31:29, Type in bits 28:24, Attr[2]
+(IDO) in bit 18, Attr[1] (RO) in bit 13 and Length in bits 9:0. Bits 31:16
+of DW1 hold the requester ID of a request and the completer ID of a
+completion. The class is taken from Type as in the table below.
+
+=================================== =========== =================
+Type                                Examples    Class
+=================================== =========== =================
+00000 with Fmt[1] = 1               MWr         posted
+10xxx (any Fmt)                     Msg, MsgD   posted
+01010, 01011                        Cpl, CplD   completion
+any other                           MRd, IO,    non-posted
+                                    Cfg, AtomicOp
+=================================== =========== =================
+
+A port holds three queues, one per class, each first in, first out. The
+posted queue holds up to 64 TLPs with 2 KB of payload. The non-posted queue
+holds up to ``ORDER_ENTRIES/2`` TLPs with 512 bytes of payload and the
+completion queue up to ``ORDER_ENTRIES/2`` TLPs with 1.5 KB of payload. A TLP
+is *queued* from the cycle its header beat is accepted on ``sw<n>_`` until
+the cycle its last beat is accepted on ``dl<n>_``. A TLP can be released
+only once all its beats have been accepted.
+
+4.2 Ordering
+------------
+
+TLPs leave each port in an order that the PCIe ordering table allows, as
+follows.
+
+* A posted TLP never passes an earlier posted TLP.
+* A non-posted or completion TLP never passes an earlier posted TLP, except
+  a completion with RO set, and a non-posted or completion TLP with IDO set
+  whose DW1 ID differs from that posted TLP's requester ID.
+* A non-posted TLP never passes an earlier non-posted TLP, and a completion
+  never passes an earlier completion.
+* A posted TLP is never held back by a non-posted or completion TLP, and a
+  completion is never held back by a non-posted TLP.
+
+Among TLPs that may go, the order is free. The block picks round robin among
+the three queue heads that are eligible. A head is eligible when its whole
+TLP has been accepted, it may pass every posted TLP still queued ahead of it,
+and the link partner's credits cover it.
+
+4.3 Link partner credits
+------------------------
+
+The ``dl<n>_fc_*`` inputs are the partner's credit limits, as counters
+modulo 256 (headers) and 4096 (data), in PCIe's flow-control arithmetic. The
+block counts the credits that it has consumed from zero at each rise of
+``dl<n>_link_up``. A TLP is sent only when, for its header and data credits,
+``(limit - (consumed + needed)) mod 2^bits <= 2^(bits-1)``, or that type is
+infinite. The limits may rise in any cycle and never fall while the link is
+up. No TLP is sent while ``dl<n>_link_up`` is low. A TLP is counted as
+consumed when it is picked, before its beats are sent.
+
+4.4 Egress stream
+-----------------
+
+The egress sends each TLP exactly as it was received: the same beats with the
+same ``sop``, ``eop``, ``last_dw`` and data. Beats of one TLP are sent in
+consecutive cycles whenever ``dl<n>_tlp_ready`` is high. Once
+``dl<n>_tlp_valid`` is high it stays high, with the same beat, until the beat
+is accepted. ``dl<n>_tlp_ready`` may be low for any number of cycles.
+
+With credits not limiting and traffic queued, the port sends one beat in
+every cycle, or 128 Gb/s at 1.0 GHz.
+
+4.5 Transmitter L0s
+-------------------
+
+The port is *idle* in a cycle in which no TLP is queued and
+``dl<n>_link_up`` is high. With ``L0S_EN`` set, ``dl<n>_l0s_req`` rises
+after the port has been idle for ``L0S_IDLE`` consecutive cycles, plus at
+most 4 cycles of pipeline. It falls within 4 cycles after a beat is
+accepted on ``sw<n>_`` or ``dl<n>_link_up`` falls, and within 4 cycles after
+``L0S_EN`` reaches the core domain cleared. It never rises while a TLP is
+queued. An ``L0S_IDLE`` of zero is taken as one.
+
+4.6 L1 entry
+------------
+
+The endpoint's L1 request is a one-cycle pulse on ``dl<n>_l1_req``. For a
+request sampled at edge t, exactly one of ``dl<n>_l1_accept`` and
+``dl<n>_l1_reject`` is high in the cycle after edge t+2, and no other
+request is sampled before the answer. The request is accepted when all of
+the following hold at every edge from t-2 to t+2, and rejected when any of
+them fails at every edge from t-2 to t+2:
+
+* ``L1_EN`` is set in the core domain;
+* ``dl<n>_link_up`` is high and ``dl<n>_pm_state`` is L0 or L0s;
+* no TLP is queued for the port;
+* ``dl<n>_exit_req`` is low.
+
+Where a condition changes within that window the answer may be either. A TLP
+accepted on ``sw<n>_`` near an accepted request is never stranded: it is
+sent before the link enters L1, or it raises the exit request once L1 is
+reached (section 4.7).
+
+After an accept the port starts no new TLP on ``dl<n>_`` until
+``dl<n>_pm_state`` has been sampled in L1 and then at L0, or until
+``dl<n>_link_up`` falls. A TLP that was already started is finished. TLPs
+that arrive in that time stay queued and wake the link as in section 4.7.
+
+4.7 L1 exit
+-----------
+
+``dl<n>_exit_req`` is high while ``dl<n>_pm_state`` is in L1 and a TLP for
+the port is queued. It falls within 2 cycles after ``dl<n>_pm_state`` is
+sampled out of L1, and never rises while no TLP is queued.
+
+Wake latency is counted from the later of two edges: the edge n at which a
+``sw<n>_tlp_valid`` of the port is first sampled high (with
+``sw<n>_tlp_ready`` high), and the edge at which ``dl<n>_pm_state`` is first
+sampled in L1. ``dl<n>_exit_req`` is high after edge n + 6 at the latest. A
+TLP that arrives during L1 entry therefore raises the exit as soon as L1 is
+reached.
+
+4.8 L1.2 permission
+-------------------
+
+The two ports of a pair (0 with 1, 2 with 3) share a reference clock, so L1.2
+needs both. A port is *ready for L1.2* when ``L12_EN`` is set, its
+``dl<n>_pm_state`` is in L1, its exit request is low, and its latency
+tolerance exceeds ``LTR_THRESHOLD`` (section 4.10). ``dl<n>_l12_allow`` is
+high while both ports of the pair are ready, and the two ports of a pair
+raise and drop it on the same edge. Either port's exit, or a change that
+makes either port not ready, drops it for both. When the two ports become
+ready on the same edge as one of them raises an exit request, L1.2 is not
+allowed. A data-link layer whose ``dl<n>_l12_allow`` falls while in L1.2
+returns the link to L1.0, which restarts the shared reference clock.
+
+4.9 Upstream power management
+-----------------------------
+
+A port *sleeps* when ``dl<n>_link_up`` is low, or when its
+``dl<n>_pm_state`` is in L1 with its exit request low and no TLP queued. ``up_l1_req`` is high while all four ports
+sleep and ``UP_L1_EN`` is set, and low within 5 cycles after any of these
+stops.
+
+A port's exit *begins* at the edge at which its ``dl<n>_exit_req`` rises, or
+at which its ``dl<n>_pm_state`` is first sampled out of L1 after being in L1.
+``up_exit_req`` is high after edge e + 5 at the latest, where e is the edge at
+which any port's exit begins.
+It stays high while any port's exit request is high, and until
+``up_link_state`` is sampled at L0; it is high for at least one cycle for
+each exit. ``up_l1_req`` and ``up_exit_req`` come from one register and are
+never high together, and ``up_l1_req`` falls no later than ``up_exit_req``
+rises.
+
+4.10 Latency tolerance
+----------------------
+
+An LTR of value V and scale S means V x 32^S ns; scales 6 and 7 are taken as
+5. ``dl<n>_ltr_valid`` low means that the endpoint has no requirement, which
+exceeds every threshold. A port's tolerance exceeds ``LTR_THRESHOLD`` when it
+is strictly greater than the threshold's latency.
+
+``up_ltr_valid`` is high when any port with ``dl<n>_link_up`` high reports a
+requirement, and ``up_ltr_value`` and ``up_ltr_scale`` are then the encoding
+of the smallest such requirement, as reported; of equal latencies the lowest
+port's encoding is given. The outputs follow a change of the inputs within 4
+cycles.
+
+5 Registers
+===========
+
+The registers are 32-bit words on word addresses. An access of another size,
+or to an address with bits 1:0 not zero, gets a two-cycle ERROR response and
+has no effect. A write to a read-only or unused address is ignored, and a
+read of an unused address returns zero. Fields not listed read as zero.
+
+==================== ======= ======================================================
+Address              Name    Function
+==================== ======= ======================================================
+0x000                ID      Read-only, 0x4C504D01.
+0x004                CTRL    Global control.
+0x008                STATUS  Global status, read-only.
+0x100 + 0x40 n       PCTRL   Port n control.
+0x104 + 0x40 n       L0S     Port n L0s idle time.
+0x108 + 0x40 n       LTRTH   Port n L1.2 LTR threshold.
+0x10C + 0x40 n       PSTAT   Port n status, read-only.
+0x110 + 0x40 n       TLPCNT  Port n TLP counters, read-only.
+0x114 + 0x40 n       L1CNT   Port n L1 counters, read-only.
+0x118 + 0x40 n       L0SCNT  Port n L0s counter, read-only.
+==================== ======= ======================================================
+
+The fields of each register are given in the table below.
+
+========= ======= ========= ======= ============================================
+Register  Bits    Name      Reset   Function
+========= ======= ========= ======= ============================================
+CTRL      0       UP_L1_EN  1       Permit ``up_l1_req``.
+STATUS    2:0     UP_STATE  0       ``up_link_state``.
+STATUS    3       UP_L1     0       ``up_l1_req``.
+STATUS    4       UP_EXIT   0       ``up_exit_req``.
+STATUS    5       LTR_V     0       ``up_ltr_valid``.
+STATUS    15:6    LTR_VAL   0       ``up_ltr_value``.
+STATUS    18:16   LTR_SC    0       ``up_ltr_scale``.
+PCTRL     0       L0S_EN    1       Permit transmitter L0s.
+PCTRL     1       L1_EN     1       Accept L1 requests.
+PCTRL     2       L12_EN    0       Permit L1.2.
+L0S       15:0    L0S_IDLE  0x0100  Idle cycles of ``core_clk`` before the L0s
+                                    request.
+LTRTH     9:0     TH_VAL    0       Threshold value.
+LTRTH     12:10   TH_SC     0       Threshold scale.
+PSTAT     2:0     PM_STATE  0       ``dl<n>_pm_state``.
+PSTAT     3       LINK_UP   0       ``dl<n>_link_up``.
+PSTAT     4       L0S_REQ   0       ``dl<n>_l0s_req``.
+PSTAT     5       EXIT_REQ  0       ``dl<n>_exit_req``.
+PSTAT     6       L12_ALLOW 0       ``dl<n>_l12_allow``.
+PSTAT     7       EMPTY     0       No TLP queued for the port.
+TLPCNT    15:0    TLP_IN    0       TLPs accepted on ``sw<n>_``, modulo 2^16.
+TLPCNT    31:16   TLP_OUT   0       TLPs sent on ``dl<n>_``, modulo 2^16.
+L1CNT     15:0    L1_ACC    0       L1 requests accepted, modulo 2^16.
+L1CNT     31:16   L1_REJ    0       L1 requests rejected, modulo 2^16.
+L0SCNT    15:0    L0S_ENT   0       Rises of ``dl<n>_l0s_req``, modulo 2^16.
+========= ======= ========= ======= ============================================
+
+Control registers (CTRL, PCTRL, L0S, LTRTH) read back the last value written
+at once. The core domain runs a written value within 2 us of the write.
+Status and counter registers show a value sampled in the core domain no more
+than 2 us before the read; a read never returns a value older than one that
+an earlier read returned. With core traffic stopped, a read made 2 us later
+returns the exact count.
+
+6 Requests that meet
+====================
+
+Where two requests can meet on one address or resource, the outcome is as in
+the table below.
+
+================================================ =================================================
+Case                                             Outcome
+================================================ =================================================
+An SRAM row is read and written in one cycle     Cannot happen: a row's credit is returned only
+                                                 when it is read, so the switch core cannot send
+                                                 a TLP into it before then.
+A posted TLP is released in the cycle that a     The new TLP does not wait for the released one.
+non-posted or completion TLP is accepted
+A credit is returned in the cycle that a new     Both take effect; the new TLP's beat never goes
+TLP arrives                                      into the row whose credit is being returned.
+The endpoint's L1 request meets arriving         Rejected if a beat has been sampled on
+traffic                                          ``sw<n>_`` by edge t (section 4.6); a TLP sampled
+                                                 later stays queued and raises the exit request
+                                                 once L1 is reached (section 4.7).
+A TLP is picked before an L1 accept and waits    It counts as queued until the data-link layer
+in egress                                        takes its last beat: the request is rejected, or
+                                                 the exit is requested in L1.
+The partner's exit during L1.2 entry             ``dl<n>_l12_allow`` falls for both ports on one
+                                                 edge (section 4.8).
+An AHB write to a control register while its     The core domain ends with the last value
+transfer to the core domain is in flight         written, within 2 us of that write.
+Two AHB writes to one register in consecutive    The second one wins.
+cycles
+First TLP beat in the first cycle that           Accepted and sent like any other.
+``sw<n>_tlp_ready`` is high after a core reset
+First AHB access in the first cycle that         Completed like any other; a read returns the
+``ahb_hreadyout`` is high after a fabric reset   reset value.
+================================================ =================================================
+
+7 Scan
+======
+
+In shift mode ``scan_en`` and ``test_mode`` are both high and ``scan_in[k]``
+shifts to ``scan_out[k]`` on each ``core_clk`` edge (chains 0 to 33) or
+``fabric_clk`` edge (chain 34). Chains 8n to 8n+7 run through port n, chains
+32 and 33 through the spine's core domain and chain 34 through its fabric
+domain. Chains may invert. In function mode ``scan_out`` is not used.

@@ -1,0 +1,305 @@
+.. ===========================================================================
+.. plan.rst
+.. Specification, floorplan and clocking of Monocacy-LPM
+.. ===========================================================================
+
+===============================
+Monocacy-LPM specification
+===============================
+
+1 Design
+========
+
+Monocacy-LPM is the downstream side of a PCIe Gen5 fanout switch with one x16
+upstream port and four x4 downstream ports. It holds the TLP queues and the
+link power manager of the four downstream ports, and is built in ASAP7 for a
+1.0 GHz core clock at the SS corner (0.63 V, 100 C). Its pins and registers
+are specified in the Monocacy-LPM interface document; this document gives the
+structure behind them, the floorplan, the clocking and the budgets.
+
+The block has two levels, listed in the table below. The partition
+``lpm_port`` serves one port. It is hardened once and placed four times as two
+mirrored pairs. The top ``lpm_top`` holds the four partitions and the spine,
+which is top-level logic between them.
+
+=========== =========================================================== ==========
+Level       Contents                                                    SRAMs
+=========== =========================================================== ==========
+lpm_port    queues, order tags, release engine, egress, power unit      8
+spine       stream fan-out, upstream power management, register file,   0
+            configuration transfer, resets
+lpm_top     four partitions and the spine                               32
+=========== =========================================================== ==========
+
+The sizing parameter is ``ORDER_ENTRIES``, the number of non-posted and
+completion header entries that carry an order tag (32 to 64, even). It is a
+module default of ``lpm_port`` and is never overridden at an instance. Its
+value and the cell counts behind it are given in section 10.
+
+2 Partition
+===========
+
+2.1 Units
+---------
+
+Traffic enters at the spine-side edge, is written to the SRAMs, and leaves at
+the outer edge. The units are listed in the table below, one Verilog module
+each.
+
+================ ==============================================================
+Unit             Function
+================ ==============================================================
+lpm_ingress      Registers the stream, classifies the header beat, writes
+                 header and payload rows, keeps per-entry metadata
+lpm_order        Order tag array, posted requester ID table, tag-empty bits
+lpm_release      One-cycle pick among the three queue heads against the
+                 partner's credits, SRAM read addresses, credit returns
+lpm_egress       SRAM read data to the data-link stream, skid buffer
+lpm_power        L0s idle timer, L1 accept or reject, exit request, L1.2
+                 permission and the pair exchange
+lpm_ram_hdr      Two 64x64 register files side by side, 64 x 128 bits
+lpm_ram_data     Two 128x64 register files side by side, 128 x 128 bits
+lpm_clock_gate   Integrated clock gate with its test enable on ``scan_en``
+lpm_sync         Two-flop synchronizer
+================ ==============================================================
+
+2.2 Queues and ordering
+-----------------------
+
+The posted queue is a ring of 64 header slots. A posted slot is live from the
+cycle its header beat is accepted until its release, whether or not its
+payload is complete. Each non-posted or completion entry gets a 64-bit order
+tag on enqueue, one bit per posted slot, set for every live posted slot that
+it must follow. A bit is left clear where the PCIe ordering table lets the
+entry pass: a completion with RO set, or an entry with IDO set whose DW1 ID
+differs from that slot's requester ID. Releasing posted slot k clears column k
+in every tag. A tag written in the cycle that releases slot k is formed
+without bit k, so a set and a clear never meet on one bit.
+
+The posted head never waits for the other queues, so posted requests always
+pass non-posted requests and completions. Non-posted and completion entries
+have separate rings, so completions pass blocked non-posted requests. A
+non-posted or completion head is eligible when its tag is empty and the
+partner's credits cover it.
+
+2.3 Release pick
+----------------
+
+The release pick takes one cycle, from registered head pointers, registered
+tag-empty bits and registered credit bits to the ``raddr_in`` pins of the
+header SRAMs. Two credit bits are registered a cycle ahead for each class:
+the credits cover the head, and the credits cover the head and the entry after
+it. When a class was picked in the previous cycle, its second bit and the
+next entry's tag-empty bit are used. The pick is then a three-way round robin
+and a pointer mux, and a one-beat TLP can be picked in every cycle without
+sending a TLP beyond the partner's credits.
+
+A TLP with L payload beats holds the output for L + 1 cycles. The header row
+is read in the pick cycle and the payload rows in the L cycles after it, so
+the next pick comes L + 1 cycles after the last and the output carries one
+beat in every cycle.
+
+2.4 Credits
+-----------
+
+A header or payload row becomes readable one cycle after its TLP's last beat
+is written. Its credit goes back to the switch core only in the cycle that
+row is read, so a row is never written again before it has been read,
+whatever ``dl_tlp_ready`` does. A read therefore never meets a write to the
+same row.
+
+3 Memories
+==========
+
+Each partition has eight ``fakeregfile`` macros, two-clock 1R1W with both
+clocks on ``core_clk``. Only a typical Liberty view exists, so their
+instances carry a 10% derate, and figures that rest on them are estimates. The
+banks are listed in the table below.
+
+======== ========================== ============ ================================
+Bank     Macros                     Words x bits Use
+======== ========================== ============ ================================
+hdr_p    2 x fakeregfile_64x64      64 x 128     posted headers, slots 0 to 63
+hdr_nc   2 x fakeregfile_64x64      64 x 128     NP headers in rows 0 to 31,
+                                                 CPL headers in rows 32 to 63
+dat_p    2 x fakeregfile_128x64     128 x 128    posted payload, 2 KB
+dat_nc   2 x fakeregfile_128x64     128 x 128    NP payload in rows 0 to 31,
+                                                 CPL payload in rows 32 to 127
+======== ========================== ============ ================================
+
+With ``ORDER_ENTRIES`` below 64, the non-posted and completion rings each use
+the first ``ORDER_ENTRIES/2`` rows of their half of ``hdr_nc``. Rows are
+always written whole, so the write masks are tied high by tie cells in the
+pin channel. The kit's simulation model of these macros has other ports than
+its LEF, so the project's own models (``sim/``) are used.
+
+4 Clocks, resets and modes
+==========================
+
+The clocks are listed in the table below. Uncertainty is 30 ps for setup and
+8 ps for hold on every clock.
+
+============ ============ ================= ============ =========================
+Clock        Port         Function mode     Shift mode   Domain
+============ ============ ================= ============ =========================
+core_clk     core_clk     1.0 ns            10 ns        partitions, most of spine
+fabric_clk   fabric_clk   4.0 ns, async     10 ns        AHB-Lite register file
+============ ============ ================= ============ =========================
+
+The modes are ``func`` and ``shift``. Shift mode holds ``scan_en`` and
+``test_mode`` at 1. Clock gates are ICG cells whose test enable is driven by
+``scan_en``.
+
+``core_rst_n`` and ``fabric_rst_n`` are asynchronous and active low. Each is
+synchronized in the spine, asserted at once and released on the second edge.
+The core reset is distributed to the partitions through one register stage,
+so each partition sees a synchronous reset. All other flops use synchronous
+reset, because ASAP7 has no scan flop with an asynchronous reset. In
+``test_mode`` the synchronizers are bypassed.
+
+4.1 Core reset alone
+--------------------
+
+A core reset alone discards every queued TLP and holds every
+``sw<n>_tlp_ready`` low. Credit counts shared with blocks outside are
+restarted on both sides: ``sw<n>_credit_init`` is high through the reset and
+its first cycle after, and the switch core reloads its counts of this port's
+credits while it is high. ``dl<n>_tl_reset`` is high for the same time, and
+the data-link layer takes the link down and initializes flow control again,
+so the egress counts restart at the next rise of ``dl<n>_link_up``. The power
+unit keeps no link state across a reset and follows the state reported on
+``dl<n>_pm_state`` from the first cycle after. The core domain then asks for
+a full configuration transfer, so it runs the values that a register read
+returns.
+
+4.2 Fabric reset alone
+----------------------
+
+A fabric reset alone returns the registers to their reset values and holds
+the AHB port in reset, with ``ahb_hreadyout`` low. The reset values are then
+transferred to the core domain. Traffic is not interrupted.
+
+4.3 Configuration and status transfer
+-------------------------------------
+
+Configuration crosses to the core domain, and status back, through a
+four-phase handshake of two-flop synchronizers. Each configuration word has a
+dirty bit, set by a write, and a write during that word's transfer sets it
+again, so the core ends with the last value written. A sender coming out of
+reset waits until its synchronized acknowledge has been low for two cycles
+before its first request, so a reset of either side in the middle of a
+transfer loses no word.
+
+5 Partition ports and budgets
+=============================
+
+The partition's ports are grouped by edge as in the table below, drawn for
+port 0.
+
+============================== ============= ==================================
+Group                          Edge          Function
+============================== ============= ==================================
+sw\_, pm\_, cfg\_, stat\_      east (spine)  stream and credits, wake, power
+                                             state, configuration, events
+core_clk, core_rst_n, scan     east (spine)  clock tap at the middle of the edge
+dl\_                           west (outer)  data-link stream, credits, LTSSM,
+                                             power handshakes, LTR
+pair\_                         south (pair)  L1.2 readiness to and from the
+                                             partner
+============================== ============= ==================================
+
+Every partition output comes straight from a flop, and every input from the
+spine is registered before any logic. Each spine-to-partition path therefore
+has a flop at each end, and its budget is split between the two levels.
+
+6 Floorplan
+===========
+
+6.1 Partition outline
+---------------------
+
+The partition is drawn as port 0, with its spine-side edge east, its outer
+edge west, its pair edge south and the die edge north. Utilization is
+standard-cell area (taps included, fill and decap excluded) plus macro area,
+over core area. The outline is sized from the scan netlist so that
+utilization after global placement is 56%, and the routed figure is reported
+beside it. The height is a multiple of 4.32 um (16 rows) and the width a
+multiple of 0.432 um (8 sites).
+
+6.2 Macro row and pin channels
+------------------------------
+
+The eight macros stand in one row along the die edge. Each bank is a pair
+facing each other across a pin channel (left macro MY, right macro R0), and
+the banks stand back to back. The header banks are in the middle of the row,
+above the release engine and the order tags, and the payload banks at the
+ends. Ingress logic is placed on the spine side, the egress on the outer
+side.
+
+A bank has 288 live nets (two macros of 6 read and 6 write address bits, two
+enables, 64 data in, 64 data out and two clocks; the write masks are tied).
+They leave the channel only through its open end, on M3 (pitch 36 nm) and M5
+(48 nm). A 14 um channel has 389 M3 and 291 M5 tracks, 680 in all, so the
+nets take 42% of them, and with a quarter of the tracks held back by the
+global router's derating about 56%. That leaves room for hold buffers on the
+macro inputs, about five an input. A 9 um channel would be at 66% before
+derating.
+
+6.3 Top
+-------
+
+The top is placed west to east as follows: a port-buffer channel of about
+5 um, ports 0 (north, R0) and 1 (south, MX), the spine, ports 2 (north, MY)
+and 3 (south, R180), and a port-buffer channel. Pair partners face each other
+across a plain channel of 5 um, within the 10 um limit. The spine width is set
+by its south pin field: 564 ``sw<n>_`` signals (133 inputs and 8 outputs a
+port), half on M5 and half on M7 at two pitches each (96 and 128 nm), need
+about 36 um. The register stages beside each partition and the room for the
+H-tree trunk set the rest, about 60 um in all. The die is
+therefore about 316 x 195 um. Register stages in the spine stand at its south
+edge (``sw<n>_`` capture) and beside each partition's spine-side edge (launch
+into the partition). The register file and the upstream power management
+stand at the north end. The partition pins are on M4 (east and west edges) and
+M5 (north and south), and each mirrored copy's origin is chosen so that its
+pins land on the top's tracks.
+
+7 Clock tree
+============
+
+``core_clk`` enters at the middle of the spine's south edge and runs on M7 to
+the root at the spine center. The H-tree is a script of placed buffers and
+routed wires: from the root, M6 west and east to the two spine edges, then M7
+north and south to a tap at each partition's clock pin, in the middle of its
+spine-side edge. All four branches have the same buffers and wire shapes, so
+the mirrored copies see one arrival. The spine's registers hang on a separate
+branch from the root, built to the same total insertion.
+
+Spine-to-partition and cross-spine paths share only the root. With about
+165 ps of unshared clock path on each side, 5% OCV takes about 17 ps and hold
+uncertainty 8 ps, about 25 ps in all at FF, against a clock-to-Q of about
+33 ps. The spine branch and the taps must therefore agree within a few
+picoseconds, or the partition's inputs carry hold buffers by budget. The
+budget of the clock figures is given in the table below.
+
+=============================== ============================ ===================
+Figure                          Target                       First estimate
+=============================== ============================ ===================
+tap arrivals, spread            at most 20 ps at SS and FF   under 5 ps
+insertion, pin to any register  at most 595 ps               about 380 ps
+skew across the hierarchy       at most 100 ps
+hold buffers                    under 10% of cell area
+=============================== ============================ ===================
+
+8 Power grid
+============
+
+The partition has M1 and M2 rails, M3 straps, and M5 straps that are its
+supply pins and cross the macros' M4 rails. The top has M6 and M7 straps that
+join the partitions' M5, and an M8 and M9 mesh fed from C4 bumps, 40 um apart
+on each rail, with VDD and VSS bumps over each macro row. Each bump is given
+to sign-off as the points of the straps under its 16 um pad.
+
+The SRAM row draws about 3 W/mm2 (8 macros of 1.2 and 2.0 mW, 12.8 mW, over
+the row's 123 x 34 um). The static IR-drop limit of 3% per rail is shared
+between the levels, since their drops add: 0.5% in the partition, whose
+supply pins are close to every cell, and 2.5% at the top.
