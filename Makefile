@@ -40,11 +40,13 @@ model:
 # Partition: synthesis to placement
 # ----------------------------------------------------------------------------
 
+# Yosys can run ABC on a thread pool, and the netlist then depends on the
+# order in which the jobs end, so synthesis keeps to one thread.
 $(PORT_DIR)/synth.stamp: FORCE
-	@STAMP_VARS="$(THREADS)" $(STAMP) $@ $(RTL_PORT) flow/synth.tcl flow/synth.ys.tcl $(FLOW_COMMON)
+	@STAMP_VARS="$(THREADS)" $(STAMP) $@ $(RTL_PORT) flow/synth.tcl
 
 $(PORT_DIR)/1_synth.v: $(PORT_DIR)/synth.stamp
-	DESIGN=$(PORT) OUT=$(PORT_DIR) RTL="$(RTL_PORT)" $(YOSYS) -c flow/synth.tcl > $(PORT_DIR)/1_synth.log 2>&1 \
+	DESIGN=$(PORT) OUT=$(PORT_DIR) RTL="$(RTL_PORT)" YOSYS_MAX_THREADS=1 $(YOSYS) -c flow/synth.tcl > $(PORT_DIR)/1_synth.log 2>&1 \
 	    || { tail -20 $(PORT_DIR)/1_synth.log; exit 1; }
 
 $(PORT_DIR)/floorplan.stamp: FORCE
@@ -69,7 +71,7 @@ $(PORT_DIR)/4_place.odb: $(PORT_DIR)/3_pdn.odb $(PORT_DIR)/place.stamp
 	    || { tail -20 $(PORT_DIR)/4_place.log; exit 1; }
 
 $(PORT_DIR)/abstract.stamp: FORCE
-	@$(STAMP) $@ flow/abstract.tcl $(FLOW_COMMON)
+	@$(STAMP) $@ flow/abstract.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
 
 $(PORT_DIR)/lpm_port.lef: $(PORT_DIR)/4_place.odb $(PORT_DIR)/abstract.stamp
 	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/abstract.tcl > $(PORT_DIR)/abstract.log 2>&1 \
@@ -82,14 +84,63 @@ port-place: $(PORT_DIR)/4_place.odb
 port-abstract: $(PORT_DIR)/lpm_port.lef
 
 # ----------------------------------------------------------------------------
+# Partition: clock tree to GDS and views
+# ----------------------------------------------------------------------------
+
+KLAYOUT     ?= klayout
+PORT_VIEWS  := $(foreach view,slow typical fast,$(PORT_DIR)/$(PORT)_$(view).lib)
+
+$(PORT_DIR)/cts.stamp: FORCE
+	@$(STAMP) $@ flow/cts.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
+
+$(PORT_DIR)/5_cts.odb: $(PORT_DIR)/4_place.odb $(PORT_DIR)/cts.stamp
+	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/cts.tcl > $(PORT_DIR)/5_cts.log 2>&1 \
+	    || { tail -20 $(PORT_DIR)/5_cts.log; exit 1; }
+
+$(PORT_DIR)/route.stamp: FORCE
+	@$(STAMP) $@ flow/route.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
+
+$(PORT_DIR)/6_route.odb: $(PORT_DIR)/5_cts.odb $(PORT_DIR)/route.stamp
+	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/route.tcl > $(PORT_DIR)/6_route.log 2>&1 \
+	    || { tail -20 $(PORT_DIR)/6_route.log; exit 1; }
+
+$(PORT_DIR)/finish.stamp: FORCE
+	@$(STAMP) $@ flow/finish.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
+
+$(PORT_DIR)/6_final.odb: $(PORT_DIR)/6_route.odb $(PORT_DIR)/finish.stamp
+	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/finish.tcl > $(PORT_DIR)/6_final.log 2>&1 \
+	    || { tail -20 $(PORT_DIR)/6_final.log; exit 1; }
+
+$(PORT_DIR)/gds.stamp: FORCE
+	@$(STAMP) $@ flow/gds.py
+
+$(PORT_DIR)/6_final.gds: $(PORT_DIR)/6_final.odb $(PORT_DIR)/gds.stamp
+	DESIGN=$(PORT) OUT=$(PORT_DIR) $(KLAYOUT) -zz -r flow/gds.py > $(PORT_DIR)/6_gds.log 2>&1 \
+	    || { tail -20 $(PORT_DIR)/6_gds.log; exit 1; }
+
+$(PORT_DIR)/views.stamp: FORCE
+	@$(STAMP) $@ flow/views.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
+
+# The slow session also writes the routed abstract over the early one
+$(PORT_DIR)/$(PORT)_%.lib: $(PORT_DIR)/6_final.odb $(PORT_DIR)/views.stamp
+	DESIGN=$(PORT) OUT=$(PORT_DIR) VIEW=$* $(OR_RUN) flow/views.tcl > $(PORT_DIR)/views_$*.log 2>&1 \
+	    || { tail -20 $(PORT_DIR)/views_$*.log; exit 1; }
+
+port-cts: $(PORT_DIR)/5_cts.odb
+port-route: $(PORT_DIR)/6_route.odb
+port-final: $(PORT_DIR)/6_final.odb
+port-gds: $(PORT_DIR)/6_final.gds
+port-views: $(PORT_VIEWS)
+
+# ----------------------------------------------------------------------------
 # Top: synthesis to placement, on the partition's abstract
 # ----------------------------------------------------------------------------
 
 $(TOP_DIR)/synth.stamp: FORCE
-	@STAMP_VARS="$(THREADS)" $(STAMP) $@ $(RTL_TOP) flow/synth.tcl flow/synth.ys.tcl $(FLOW_COMMON)
+	@STAMP_VARS="$(THREADS)" $(STAMP) $@ $(RTL_TOP) flow/synth.tcl
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.stamp
-	DESIGN=$(TOP) OUT=$(TOP_DIR) RTL="$(RTL_TOP)" $(YOSYS) -c flow/synth.tcl > $(TOP_DIR)/1_synth.log 2>&1 \
+	DESIGN=$(TOP) OUT=$(TOP_DIR) RTL="$(RTL_TOP)" YOSYS_MAX_THREADS=1 $(YOSYS) -c flow/synth.tcl > $(TOP_DIR)/1_synth.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/1_synth.log; exit 1; }
 
 $(TOP_DIR)/floorplan.stamp: FORCE

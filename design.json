@@ -2,37 +2,87 @@
   "top": "lpm_top",
   "files": [
     "rtl/lpm_clock_gate.v",
-    "rtl/lpm_sync.v",
     "rtl/lpm_ram_hdr.v",
     "rtl/lpm_ram_data.v",
     "rtl/lpm_ingress.v",
     "rtl/lpm_order.v",
+    "rtl/lpm_release_queue.v",
     "rtl/lpm_release.v",
     "rtl/lpm_egress.v",
+    "rtl/lpm_ltr_key.v",
     "rtl/lpm_power.v",
     "rtl/lpm_port.v",
+    "rtl/lpm_sync.v",
+    "rtl/lpm_reset_sync.v",
+    "rtl/lpm_handshake_tx.v",
+    "rtl/lpm_handshake_rx.v",
+    "rtl/lpm_cfg_tx.v",
+    "rtl/lpm_cfg_rx.v",
+    "rtl/lpm_stat_tx.v",
+    "rtl/lpm_stat_rx.v",
+    "rtl/lpm_event_count.v",
+    "rtl/lpm_spine_port.v",
+    "rtl/lpm_upstream.v",
+    "rtl/lpm_regfile.v",
     "rtl/lpm_top.v"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "fabric_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lpm_tb",
-    "files": ["tb/lpm_tb.sv"],
+    "files": [
+      "tb/lpm_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/lpm_ref_model.sv",
-  "macros": ["lpm_port", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": [
+    "lpm_port",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/lpm_top.sdc"]},
-  "goal": {"figure": "bench_egress_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lpm_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_egress_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -138,8 +138,8 @@ credits. The credits of each port, advertised at every rise of
 Class         Headers Data credits (16 bytes each)
 ============= ======= ==========================================================
 Posted        64      128
-Non-posted    32      32
-Completion    32      96
+Non-posted    16      32
+Completion    16      96
 ============= ======= ==========================================================
 
 A TLP takes one header credit of its class and one data credit for each
@@ -150,10 +150,8 @@ the credits is not detected and corrupts the queues. In a cycle with
 ``sw<n>_credit_init`` high no credit is returned. All credits are back once
 the port has released every TLP that it accepted.
 
-The table above gives the non-posted and completion header credits for
-``ORDER_ENTRIES`` = 64. The sized value of ``ORDER_ENTRIES`` is given in the
-plan; the non-posted and completion header credits are each
-``ORDER_ENTRIES/2``.
+The non-posted and completion header credits are each ``ORDER_ENTRIES/2``,
+with ``ORDER_ENTRIES`` = 32 as sized in the specification.
 
 3.2 Data-link stream, credits and power management (``dl<n>_``)
 ---------------------------------------------------------------
@@ -277,8 +275,8 @@ any other                           MRd, IO,    non-posted
 
 A port holds three queues, one per class, each first in, first out. The
 posted queue holds up to 64 TLPs with 2 KB of payload. The non-posted queue
-holds up to ``ORDER_ENTRIES/2`` TLPs with 512 bytes of payload and the
-completion queue up to ``ORDER_ENTRIES/2`` TLPs with 1.5 KB of payload. A TLP
+holds up to 16 TLPs with 512 bytes of payload and the completion queue up to
+16 TLPs with 1.5 KB of payload. A TLP
 is *queued* from the cycle its header beat is accepted on ``sw<n>_`` until
 the cycle its last beat is accepted on ``dl<n>_``. A TLP can be released
 only once all its beats have been accepted.
@@ -335,8 +333,9 @@ The port is *idle* in a cycle in which no TLP is queued and
 after the port has been idle for ``L0S_IDLE`` consecutive cycles, plus at
 most 4 cycles of pipeline. It falls within 4 cycles after a beat is
 accepted on ``sw<n>_`` or ``dl<n>_link_up`` falls, and within 4 cycles after
-``L0S_EN`` reaches the core domain cleared. It never rises while a TLP is
-queued. An ``L0S_IDLE`` of zero is taken as one.
+``L0S_EN`` reaches the core domain cleared. It never rises while a TLP
+accepted two or more cycles earlier is still queued. An ``L0S_IDLE`` of zero
+is taken as one.
 
 4.6 L1 entry
 ------------

@@ -1,0 +1,134 @@
+# ============================================================================
+# route.tcl
+# Partition global and detailed routing
+# ============================================================================
+
+source flow/platform.tcl
+
+set design $::env(DESIGN)
+set out    $::env(OUT)
+set sdc    [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$design.sdc"}]
+set start  [clock seconds]
+
+# ----------------------------------------------------------------------------
+# Design and constraints
+# ----------------------------------------------------------------------------
+
+read_corner_liberty {ss ff}
+read_db $out/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc
+set_kit_parasitics
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+proc timing_figures {} {
+    list \
+        [sta::worst_slack -max -corner ss] \
+        [sta::total_negative_slack -max -corner ss] \
+        [sta::worst_slack -min -corner ff] \
+        [sta::total_negative_slack -min -corner ff]
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# M1 carries cell pins only. Nothing is routed above M5, which belongs to
+# the top.
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.20
+
+set congestion_report $out/6_route_congestion.rpt
+file delete -force $congestion_report
+set overflow [catch {global_route -congestion_report_file $congestion_report -verbose} message]
+
+# Congestion picture, written before any stop
+set ::env(QT_QPA_PLATFORM) offscreen
+if {[catch {save_image -resolution 0.08 \
+        -display_option {{Nets/Power} false} \
+        -display_option {{Nets/Ground} false} \
+        -display_option {{Nets/Signal} false} \
+        -display_option {{Nets/Clock} false} \
+        -display_option {{Heat Maps/Routing Congestion} true} \
+        $out/6_route_congestion.png} picture_message]} {
+    utl::warn FLW 50 "congestion picture not written: $picture_message"
+}
+if {$overflow} {
+    utl::error FLW 51 "global route overflows, see $congestion_report: $message"
+}
+
+estimate_parasitics -global_routing
+set timing_global [timing_figures]
+utl::report "after global route: setup ss [lrange $timing_global 0 1], hold ff [lrange $timing_global 2 3]"
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $congestion_report
+
+estimate_parasitics -global_routing
+set timing_repaired [timing_figures]
+utl::report "after repair: setup ss [lrange $timing_repaired 0 1], hold ff [lrange $timing_repaired 2 3]"
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner ff -group_path_count 5 -fields {slew cap fanout} -digits 1
+set global_seconds [expr {[clock seconds] - $start}]
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set drc_report $out/6_route_drc.rpt
+detailed_route \
+    -output_drc $drc_report \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M5 \
+    -or_seed 7 \
+    -droute_end_iter 64 \
+    -verbose 1
+
+set violations 0
+if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr violations
+        }
+    }
+    close $file
+}
+write_db $out/6_route.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set report [open $out/6_route_report.txt w]
+puts $report "design                               $design"
+puts $report ""
+puts $report "                                     global route   after repair"
+foreach {label index} {"setup wns (ss)" 0 "setup tns (ss)" 1 "hold wns (ff)" 2 "hold tns (ff)" 3} {
+    puts $report [format "%-36s %10.1f ps  %10.1f ps" $label \
+        [lindex $timing_global $index] [lindex $timing_repaired $index]]
+}
+puts $report ""
+puts $report "global-route overflow                0"
+puts $report "detailed-route violations            $violations"
+puts $report "global route and repair              $global_seconds s"
+puts $report "detailed route                       [expr {[clock seconds] - $start - $global_seconds}] s"
+close $report
+
+if {$violations > 0} {
+    utl::warn FLW 52 "$violations detailed-route violations left, see $drc_report"
+}

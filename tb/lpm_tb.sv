@@ -1,0 +1,2091 @@
+// ============================================================================
+// lpm_tb.sv
+// Self-checking top-level testbench of lpm_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module lpm_tb;
+  import lpm_ref_model::*;
+
+  // ==========================================================================
+  // Clocks, resets and run control
+  // ==========================================================================
+
+  real         period_ns = 1.0;
+  string       test_name = "workload";
+  logic [31:0] seed = 32'd1;
+  logic        core_clk = 0;
+  logic        fabric_clk = 0;
+  logic        core_rst_n = 0;
+  logic        fabric_rst_n = 0;
+  logic        checks_on = 0;
+  int          bench_errors = 0;
+  logic [31:0] random_state = 32'h5EED_0001;
+
+  initial begin
+    $timeformat(-9, 1, " ns", 1);
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (seed * 32'h9E37_79B9);
+  end
+
+  initial begin
+    #0.1;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // fabric_clk is 250 MHz and free-running against core_clk
+  initial begin
+    #0.37;
+    forever #2.0 fabric_clk = ~fabric_clk;
+  end
+
+  // ==========================================================================
+  // Pins
+  // ==========================================================================
+
+  logic         sw_tlp_valid    [4];
+  logic         sw_tlp_ready    [4];
+  logic         sw_tlp_sop      [4];
+  logic         sw_tlp_eop      [4];
+  logic [1:0]   sw_tlp_last_dw  [4];
+  logic [127:0] sw_tlp_data     [4];
+  logic         sw_credit_init  [4];
+  logic [2:0]   sw_cr_hdr       [4];
+  logic [2:0]   sw_cr_data      [4];
+
+  logic         dl_tlp_valid    [4];
+  logic         dl_tlp_ready    [4];
+  logic         dl_tlp_sop      [4];
+  logic         dl_tlp_eop      [4];
+  logic [1:0]   dl_tlp_last_dw  [4];
+  logic [127:0] dl_tlp_data     [4];
+  logic         dl_link_up      [4];
+  logic [7:0]   dl_fc_ph        [4];
+  logic [11:0]  dl_fc_pd        [4];
+  logic [7:0]   dl_fc_nph       [4];
+  logic [11:0]  dl_fc_npd       [4];
+  logic [7:0]   dl_fc_cplh      [4];
+  logic [11:0]  dl_fc_cpld      [4];
+  logic [5:0]   dl_fc_infinite  [4];
+  logic         dl_tl_reset     [4];
+  logic [2:0]   dl_pm_state     [4];
+  logic         dl_l0s_req      [4];
+  logic         dl_l1_req       [4];
+  logic         dl_l1_accept    [4];
+  logic         dl_l1_reject    [4];
+  logic         dl_exit_req     [4];
+  logic         dl_l12_allow    [4];
+  logic         dl_ltr_valid    [4];
+  logic [9:0]   dl_ltr_value    [4];
+  logic [2:0]   dl_ltr_scale    [4];
+
+  logic         up_l1_req;
+  logic         up_exit_req;
+  logic         up_ltr_valid;
+  logic [9:0]   up_ltr_value;
+  logic [2:0]   up_ltr_scale;
+  logic [2:0]   up_link_state;
+
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+
+  logic [34:0]  scan_out;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  lpm_top dut (
+    .core_clk         (core_clk),
+    .fabric_clk       (fabric_clk),
+    .core_rst_n       (core_rst_n),
+    .fabric_rst_n     (fabric_rst_n),
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          (35'd0),
+    .scan_out         (scan_out),
+    .sw0_tlp_valid   (sw_tlp_valid[0]),
+    .sw0_tlp_ready   (sw_tlp_ready[0]),
+    .sw0_tlp_sop     (sw_tlp_sop[0]),
+    .sw0_tlp_eop     (sw_tlp_eop[0]),
+    .sw0_tlp_last_dw (sw_tlp_last_dw[0]),
+    .sw0_tlp_data    (sw_tlp_data[0]),
+    .sw0_credit_init (sw_credit_init[0]),
+    .sw0_cr_hdr      (sw_cr_hdr[0]),
+    .sw0_cr_data     (sw_cr_data[0]),
+    .sw1_tlp_valid   (sw_tlp_valid[1]),
+    .sw1_tlp_ready   (sw_tlp_ready[1]),
+    .sw1_tlp_sop     (sw_tlp_sop[1]),
+    .sw1_tlp_eop     (sw_tlp_eop[1]),
+    .sw1_tlp_last_dw (sw_tlp_last_dw[1]),
+    .sw1_tlp_data    (sw_tlp_data[1]),
+    .sw1_credit_init (sw_credit_init[1]),
+    .sw1_cr_hdr      (sw_cr_hdr[1]),
+    .sw1_cr_data     (sw_cr_data[1]),
+    .sw2_tlp_valid   (sw_tlp_valid[2]),
+    .sw2_tlp_ready   (sw_tlp_ready[2]),
+    .sw2_tlp_sop     (sw_tlp_sop[2]),
+    .sw2_tlp_eop     (sw_tlp_eop[2]),
+    .sw2_tlp_last_dw (sw_tlp_last_dw[2]),
+    .sw2_tlp_data    (sw_tlp_data[2]),
+    .sw2_credit_init (sw_credit_init[2]),
+    .sw2_cr_hdr      (sw_cr_hdr[2]),
+    .sw2_cr_data     (sw_cr_data[2]),
+    .sw3_tlp_valid   (sw_tlp_valid[3]),
+    .sw3_tlp_ready   (sw_tlp_ready[3]),
+    .sw3_tlp_sop     (sw_tlp_sop[3]),
+    .sw3_tlp_eop     (sw_tlp_eop[3]),
+    .sw3_tlp_last_dw (sw_tlp_last_dw[3]),
+    .sw3_tlp_data    (sw_tlp_data[3]),
+    .sw3_credit_init (sw_credit_init[3]),
+    .sw3_cr_hdr      (sw_cr_hdr[3]),
+    .sw3_cr_data     (sw_cr_data[3]),
+    .dl0_tlp_valid   (dl_tlp_valid[0]),
+    .dl0_tlp_ready   (dl_tlp_ready[0]),
+    .dl0_tlp_sop     (dl_tlp_sop[0]),
+    .dl0_tlp_eop     (dl_tlp_eop[0]),
+    .dl0_tlp_last_dw (dl_tlp_last_dw[0]),
+    .dl0_tlp_data    (dl_tlp_data[0]),
+    .dl0_link_up     (dl_link_up[0]),
+    .dl0_fc_ph       (dl_fc_ph[0]),
+    .dl0_fc_pd       (dl_fc_pd[0]),
+    .dl0_fc_nph      (dl_fc_nph[0]),
+    .dl0_fc_npd      (dl_fc_npd[0]),
+    .dl0_fc_cplh     (dl_fc_cplh[0]),
+    .dl0_fc_cpld     (dl_fc_cpld[0]),
+    .dl0_fc_infinite (dl_fc_infinite[0]),
+    .dl0_tl_reset    (dl_tl_reset[0]),
+    .dl0_pm_state    (dl_pm_state[0]),
+    .dl0_l0s_req     (dl_l0s_req[0]),
+    .dl0_l1_req      (dl_l1_req[0]),
+    .dl0_l1_accept   (dl_l1_accept[0]),
+    .dl0_l1_reject   (dl_l1_reject[0]),
+    .dl0_exit_req    (dl_exit_req[0]),
+    .dl0_l12_allow   (dl_l12_allow[0]),
+    .dl0_ltr_valid   (dl_ltr_valid[0]),
+    .dl0_ltr_value   (dl_ltr_value[0]),
+    .dl0_ltr_scale   (dl_ltr_scale[0]),
+    .dl1_tlp_valid   (dl_tlp_valid[1]),
+    .dl1_tlp_ready   (dl_tlp_ready[1]),
+    .dl1_tlp_sop     (dl_tlp_sop[1]),
+    .dl1_tlp_eop     (dl_tlp_eop[1]),
+    .dl1_tlp_last_dw (dl_tlp_last_dw[1]),
+    .dl1_tlp_data    (dl_tlp_data[1]),
+    .dl1_link_up     (dl_link_up[1]),
+    .dl1_fc_ph       (dl_fc_ph[1]),
+    .dl1_fc_pd       (dl_fc_pd[1]),
+    .dl1_fc_nph      (dl_fc_nph[1]),
+    .dl1_fc_npd      (dl_fc_npd[1]),
+    .dl1_fc_cplh     (dl_fc_cplh[1]),
+    .dl1_fc_cpld     (dl_fc_cpld[1]),
+    .dl1_fc_infinite (dl_fc_infinite[1]),
+    .dl1_tl_reset    (dl_tl_reset[1]),
+    .dl1_pm_state    (dl_pm_state[1]),
+    .dl1_l0s_req     (dl_l0s_req[1]),
+    .dl1_l1_req      (dl_l1_req[1]),
+    .dl1_l1_accept   (dl_l1_accept[1]),
+    .dl1_l1_reject   (dl_l1_reject[1]),
+    .dl1_exit_req    (dl_exit_req[1]),
+    .dl1_l12_allow   (dl_l12_allow[1]),
+    .dl1_ltr_valid   (dl_ltr_valid[1]),
+    .dl1_ltr_value   (dl_ltr_value[1]),
+    .dl1_ltr_scale   (dl_ltr_scale[1]),
+    .dl2_tlp_valid   (dl_tlp_valid[2]),
+    .dl2_tlp_ready   (dl_tlp_ready[2]),
+    .dl2_tlp_sop     (dl_tlp_sop[2]),
+    .dl2_tlp_eop     (dl_tlp_eop[2]),
+    .dl2_tlp_last_dw (dl_tlp_last_dw[2]),
+    .dl2_tlp_data    (dl_tlp_data[2]),
+    .dl2_link_up     (dl_link_up[2]),
+    .dl2_fc_ph       (dl_fc_ph[2]),
+    .dl2_fc_pd       (dl_fc_pd[2]),
+    .dl2_fc_nph      (dl_fc_nph[2]),
+    .dl2_fc_npd      (dl_fc_npd[2]),
+    .dl2_fc_cplh     (dl_fc_cplh[2]),
+    .dl2_fc_cpld     (dl_fc_cpld[2]),
+    .dl2_fc_infinite (dl_fc_infinite[2]),
+    .dl2_tl_reset    (dl_tl_reset[2]),
+    .dl2_pm_state    (dl_pm_state[2]),
+    .dl2_l0s_req     (dl_l0s_req[2]),
+    .dl2_l1_req      (dl_l1_req[2]),
+    .dl2_l1_accept   (dl_l1_accept[2]),
+    .dl2_l1_reject   (dl_l1_reject[2]),
+    .dl2_exit_req    (dl_exit_req[2]),
+    .dl2_l12_allow   (dl_l12_allow[2]),
+    .dl2_ltr_valid   (dl_ltr_valid[2]),
+    .dl2_ltr_value   (dl_ltr_value[2]),
+    .dl2_ltr_scale   (dl_ltr_scale[2]),
+    .dl3_tlp_valid   (dl_tlp_valid[3]),
+    .dl3_tlp_ready   (dl_tlp_ready[3]),
+    .dl3_tlp_sop     (dl_tlp_sop[3]),
+    .dl3_tlp_eop     (dl_tlp_eop[3]),
+    .dl3_tlp_last_dw (dl_tlp_last_dw[3]),
+    .dl3_tlp_data    (dl_tlp_data[3]),
+    .dl3_link_up     (dl_link_up[3]),
+    .dl3_fc_ph       (dl_fc_ph[3]),
+    .dl3_fc_pd       (dl_fc_pd[3]),
+    .dl3_fc_nph      (dl_fc_nph[3]),
+    .dl3_fc_npd      (dl_fc_npd[3]),
+    .dl3_fc_cplh     (dl_fc_cplh[3]),
+    .dl3_fc_cpld     (dl_fc_cpld[3]),
+    .dl3_fc_infinite (dl_fc_infinite[3]),
+    .dl3_tl_reset    (dl_tl_reset[3]),
+    .dl3_pm_state    (dl_pm_state[3]),
+    .dl3_l0s_req     (dl_l0s_req[3]),
+    .dl3_l1_req      (dl_l1_req[3]),
+    .dl3_l1_accept   (dl_l1_accept[3]),
+    .dl3_l1_reject   (dl_l1_reject[3]),
+    .dl3_exit_req    (dl_exit_req[3]),
+    .dl3_l12_allow   (dl_l12_allow[3]),
+    .dl3_ltr_valid   (dl_ltr_valid[3]),
+    .dl3_ltr_value   (dl_ltr_value[3]),
+    .dl3_ltr_scale   (dl_ltr_scale[3]),
+    .up_l1_req        (up_l1_req),
+    .up_exit_req      (up_exit_req),
+    .up_ltr_valid     (up_ltr_valid),
+    .up_ltr_value     (up_ltr_value),
+    .up_ltr_scale     (up_ltr_scale),
+    .up_link_state    (up_link_state),
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr),
+    .ahb_htrans       (ahb_htrans),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hsize        (ahb_hsize),
+    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hready       (ahb_hready),
+    .ahb_hreadyout    (ahb_hreadyout),
+    .ahb_hresp        (ahb_hresp),
+    .ahb_hrdata       (ahb_hrdata)
+  );
+
+  // ==========================================================================
+  // Bench components
+  // ==========================================================================
+
+  // link partner settings, per port
+  int          credit_window   [4][6];
+  int          credit_start    [4][6];
+  int          credit_step     [4][6];
+  logic [5:0]  credit_infinite [4];
+  logic [5:0]  credit_freeze   [4];
+  int          ready_percent   [4];
+  logic        link_enable     [4];
+  int          l1_entry_delay  [4];
+  int          l1_exit_delay   [4];
+  int          gap_percent     [4];
+  logic        ingress_hold    [4];
+  logic        up_sleep_enable = 1;
+  int          up_exit_delay = 8;
+
+  // configuration that the core domain runs
+  logic        cfg_settled = 1;
+  realtime     settle_at = 0;
+  logic        cfg_up_l1_en = 1;
+  logic        cfg_l0s_en   [4];
+  int          cfg_l0s_idle [4];
+  logic        cfg_l1_en    [4];
+  logic        cfg_l12_en   [4];
+  logic [9:0]  cfg_th_value [4];
+  logic [2:0]  cfg_th_scale [4];
+  logic [31:0] shadow [1024];
+
+  // status
+  int          queued       [4];
+  int          pending      [4];
+  int          credits_out  [4];
+  int          tlp_in       [4];
+  int          tlp_out      [4];
+  int          egress_beats [4];
+  int          l1_accepts   [4];
+  int          l1_rejects   [4];
+  int          l0s_entries  [4];
+  int          exit_worst   [4];
+  int          agent_errors [4];
+  int          spine_errors;
+  int          ahb_errors;
+  int          up_exit_worst;
+  int          l12_rises;
+
+  for (genvar n = 0; n < 4; n++) begin : g_port
+    lpm_port_agent #(.PORT(n)) agent (
+      .core_clk        (core_clk),
+      .core_rst_n      (core_rst_n),
+      .checks_on       (checks_on),
+      .seed            (seed),
+      .sw_tlp_valid    (sw_tlp_valid[n]),
+      .sw_tlp_ready    (sw_tlp_ready[n]),
+      .sw_tlp_sop      (sw_tlp_sop[n]),
+      .sw_tlp_eop      (sw_tlp_eop[n]),
+      .sw_tlp_last_dw  (sw_tlp_last_dw[n]),
+      .sw_tlp_data     (sw_tlp_data[n]),
+      .sw_credit_init  (sw_credit_init[n]),
+      .sw_cr_hdr       (sw_cr_hdr[n]),
+      .sw_cr_data      (sw_cr_data[n]),
+      .dl_tlp_valid    (dl_tlp_valid[n]),
+      .dl_tlp_ready    (dl_tlp_ready[n]),
+      .dl_tlp_sop      (dl_tlp_sop[n]),
+      .dl_tlp_eop      (dl_tlp_eop[n]),
+      .dl_tlp_last_dw  (dl_tlp_last_dw[n]),
+      .dl_tlp_data     (dl_tlp_data[n]),
+      .dl_link_up      (dl_link_up[n]),
+      .dl_fc_ph        (dl_fc_ph[n]),
+      .dl_fc_pd        (dl_fc_pd[n]),
+      .dl_fc_nph       (dl_fc_nph[n]),
+      .dl_fc_npd       (dl_fc_npd[n]),
+      .dl_fc_cplh      (dl_fc_cplh[n]),
+      .dl_fc_cpld      (dl_fc_cpld[n]),
+      .dl_fc_infinite  (dl_fc_infinite[n]),
+      .dl_tl_reset     (dl_tl_reset[n]),
+      .dl_pm_state     (dl_pm_state[n]),
+      .dl_l0s_req      (dl_l0s_req[n]),
+      .dl_l1_req       (dl_l1_req[n]),
+      .dl_l1_accept    (dl_l1_accept[n]),
+      .dl_l1_reject    (dl_l1_reject[n]),
+      .dl_exit_req     (dl_exit_req[n]),
+      .dl_l12_allow    (dl_l12_allow[n]),
+      .credit_window   (credit_window[n]),
+      .credit_start    (credit_start[n]),
+      .credit_step     (credit_step[n]),
+      .credit_infinite (credit_infinite[n]),
+      .credit_freeze   (credit_freeze[n]),
+      .ready_percent   (ready_percent[n]),
+      .link_enable     (link_enable[n]),
+      .l1_entry_delay  (l1_entry_delay[n]),
+      .l1_exit_delay   (l1_exit_delay[n]),
+      .gap_percent     (gap_percent[n]),
+      .ingress_hold    (ingress_hold[n]),
+      .cfg_settled     (cfg_settled),
+      .cfg_l0s_en      (cfg_l0s_en[n]),
+      .cfg_l0s_idle    (cfg_l0s_idle[n]),
+      .cfg_l1_en       (cfg_l1_en[n]),
+      .queued          (queued[n]),
+      .pending         (pending[n]),
+      .credits_out     (credits_out[n]),
+      .tlp_in          (tlp_in[n]),
+      .tlp_out         (tlp_out[n]),
+      .egress_beats    (egress_beats[n]),
+      .l1_accepts      (l1_accepts[n]),
+      .l1_rejects      (l1_rejects[n]),
+      .l0s_entries     (l0s_entries[n]),
+      .exit_worst      (exit_worst[n]),
+      .errors          (agent_errors[n])
+    );
+  end
+
+  lpm_spine_monitor spine (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .checks_on       (checks_on),
+    .link_up         (dl_link_up),
+    .pm_state        (dl_pm_state),
+    .exit_req        (dl_exit_req),
+    .l12_allow       (dl_l12_allow),
+    .queued          (queued),
+    .ltr_valid       (dl_ltr_valid),
+    .ltr_value       (dl_ltr_value),
+    .ltr_scale       (dl_ltr_scale),
+    .up_l1_req       (up_l1_req),
+    .up_exit_req     (up_exit_req),
+    .up_ltr_valid    (up_ltr_valid),
+    .up_ltr_value    (up_ltr_value),
+    .up_ltr_scale    (up_ltr_scale),
+    .up_link_state   (up_link_state),
+    .cfg_settled     (cfg_settled),
+    .cfg_up_l1_en    (cfg_up_l1_en),
+    .cfg_l12_en      (cfg_l12_en),
+    .cfg_th_value    (cfg_th_value),
+    .cfg_th_scale    (cfg_th_scale),
+    .up_sleep_enable (up_sleep_enable),
+    .up_exit_delay   (up_exit_delay),
+    .up_exit_worst   (up_exit_worst),
+    .l12_rises       (l12_rises),
+    .errors          (spine_errors)
+  );
+
+  lpm_ahb_master ahb (
+    .fabric_clk      (fabric_clk),
+    .fabric_rst_n    (fabric_rst_n),
+    .checks_on       (checks_on),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .ahb_hrdata      (ahb_hrdata),
+    .errors          (ahb_errors)
+  );
+
+  always @(posedge core_clk)
+    if (!cfg_settled && $realtime >= settle_at)
+      cfg_settled <= 1'b1;
+
+  // counts of the last 4096 cycles, for reads of counters in mid-traffic
+  int          history_cycle = 0;
+  int          history_in  [4][4096];
+  int          history_out [4][4096];
+  int          history_l0s [4][4096];
+
+  always @(negedge core_clk) begin
+    history_cycle++;
+    for (int p = 0; p < 4; p++) begin
+      history_in[p][history_cycle % 4096] = tlp_in[p];
+      history_out[p][history_cycle % 4096] = tlp_out[p];
+      history_l0s[p][history_cycle % 4096] = l0s_entries[p];
+    end
+  end
+
+  // ==========================================================================
+  // Verdict and watchdog
+  // ==========================================================================
+
+  function automatic int total_errors();
+    return bench_errors + agent_errors[0] + agent_errors[1] + agent_errors[2] +
+           agent_errors[3] + spine_errors + ahb_errors;
+  endfunction
+
+  function automatic void fail(input string what);
+    bench_errors++;
+    if (bench_errors <= 12)
+      $display("ERROR %0t: %s", $realtime, what);
+  endfunction
+
+  task automatic finish_run();
+    repeat (4) @(negedge core_clk);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("errors: bench %0d, ports %0d %0d %0d %0d, spine %0d, ahb %0d", bench_errors,
+               agent_errors[0], agent_errors[1], agent_errors[2], agent_errors[3],
+               spine_errors, ahb_errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // stop early once a run has clearly failed
+  always @(negedge core_clk) begin
+    if (total_errors() > 40) begin
+      $display("too many errors");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  initial begin
+    #(600us);
+    $display("ERROR watchdog expired in test %s", test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+
+  localparam int K_MWR    = 0;
+  localparam int K_MSG    = 1;
+  localparam int K_MSGD   = 2;
+  localparam int K_MRD    = 3;
+  localparam int K_MRDLK  = 4;
+  localparam int K_IORD   = 5;
+  localparam int K_CFGWR  = 6;
+  localparam int K_ATOMIC = 7;
+  localparam int K_CPL    = 8;
+  localparam int K_CPLLK  = 9;
+  localparam int K_CPLD   = 10;
+
+  localparam logic [15:0] ID_A = 16'h0100;
+  localparam logic [15:0] ID_B = 16'h0208;
+  localparam logic [15:0] ID_C = 16'h0310;
+  localparam logic [15:0] ID_D = 16'h4000;
+
+  function automatic int urand(input int limit);
+    logic [31:0] value;
+    random_state = next_random(random_state);
+    value = random_state;
+    return (limit <= 1) ? 0 : int'(value % limit);
+  endfunction
+
+  function automatic logic [31:0] make_dw0(input int kind, input int payload_dw, input bit ro,
+                                           input bit ido);
+    logic [2:0]  fmt;
+    logic [4:0]  code;
+    logic [9:0]  length;
+    logic        four;
+    logic [31:0] dw0;
+    four = 1'(urand(2));
+    length = 10'(payload_dw);
+    case (kind)
+      K_MWR:    begin fmt = {2'b01, four}; code = 5'b00000; end
+      K_MSG:    begin fmt = 3'b001; code = 5'b10000 | 5'(urand(8)); length = 0; end
+      K_MSGD:   begin fmt = 3'b011; code = 5'b10000 | 5'(urand(8)); end
+      K_MRD:    begin fmt = {2'b00, four}; code = 5'b00000; length = 10'(1 + urand(128)); end
+      K_MRDLK:  begin fmt = {2'b00, four}; code = 5'b00001; length = 10'(1 + urand(16)); end
+      K_IORD:   begin fmt = 3'b000; code = 5'b00010; length = 1; end
+      K_CFGWR:  begin fmt = 3'b010; code = 5'b00100 | 5'(urand(2)); end
+      K_ATOMIC: begin fmt = {2'b01, four}; code = 5'b01100 + 5'(urand(3)); end
+      K_CPL:    begin fmt = 3'b000; code = 5'b01010; length = 10'(urand(1024)); end
+      K_CPLLK:  begin fmt = 3'b000; code = 5'b01011; length = 10'(urand(1024)); end
+      default:  begin fmt = 3'b010; code = 5'b01010 | 5'(urand(2)); end
+    endcase
+    random_state = next_random(random_state);
+    dw0 = random_state & 32'h00BB_1C00;
+    dw0[31:29] = fmt;
+    dw0[28:24] = code;
+    dw0[18] = ido;
+    dw0[13] = ro;
+    dw0[9:0] = length;
+    return dw0;
+  endfunction
+
+  function automatic void push(input int port, input logic [31:0] dw0, input logic [15:0] id,
+                               input int payload_dw);
+    case (port)
+      0:       g_port[0].agent.push_tlp(dw0, id, payload_dw);
+      1:       g_port[1].agent.push_tlp(dw0, id, payload_dw);
+      2:       g_port[2].agent.push_tlp(dw0, id, payload_dw);
+      default: g_port[3].agent.push_tlp(dw0, id, payload_dw);
+    endcase
+  endfunction
+
+  function automatic void send(input int port, input int kind, input int payload_dw,
+                               input bit ro = 0, input bit ido = 0, input logic [15:0] id = ID_A);
+    push(port, make_dw0(kind, payload_dw, ro, ido), id, payload_dw);
+  endfunction
+
+  function automatic int random_size();
+    case (urand(8))
+      0:       return 1;
+      1:       return 1 + urand(4);
+      2, 3:    return 1 + urand(32);
+      4, 5:    return 1 + urand(128);
+      6:       return 97 + urand(32);
+      default: return 128;
+    endcase
+  endfunction
+
+  // One TLP of the mixed traffic: every class, all sizes, RO and IDO
+  function automatic void send_random(input int port);
+    int          pick;
+    bit          ro;
+    bit          ido;
+    logic [15:0] id;
+    pick = urand(100);
+    ro = (urand(100) < 30);
+    ido = (urand(100) < 30);
+    case (urand(4))
+      0:       id = ID_A;
+      1:       id = ID_B;
+      2:       id = ID_C;
+      default: id = ID_D;
+    endcase
+    if (pick < 30)
+      send(port, K_MWR, random_size(), ro, ido, id);
+    else if (pick < 34)
+      send(port, K_MSG, 0, ro, ido, id);
+    else if (pick < 37)
+      send(port, K_MSGD, 1 + urand(16), ro, ido, id);
+    else if (pick < 52)
+      send(port, K_MRD, 0, ro, ido, id);
+    else if (pick < 55)
+      send(port, K_MRDLK, 0, ro, ido, id);
+    else if (pick < 58)
+      send(port, K_IORD, 0, ro, ido, id);
+    else if (pick < 62)
+      send(port, K_CFGWR, 1, ro, ido, id);
+    else if (pick < 66)
+      send(port, K_ATOMIC, 1 << urand(4), ro, ido, id);
+    else if (pick < 76)
+      send(port, K_CPL, 0, ro, ido, id);
+    else if (pick < 78)
+      send(port, K_CPLLK, 0, ro, ido, id);
+    else
+      send(port, K_CPLD, random_size(), ro, ido, id);
+  endfunction
+
+  function automatic void request_l1(input int port);
+    case (port)
+      0:       g_port[0].agent.request_l1();
+      1:       g_port[1].agent.request_l1();
+      2:       g_port[2].agent.request_l1();
+      default: g_port[3].agent.request_l1();
+    endcase
+  endfunction
+
+  function automatic void partner_wake(input int port);
+    case (port)
+      0:       g_port[0].agent.partner_wake();
+      1:       g_port[1].agent.partner_wake();
+      2:       g_port[2].agent.partner_wake();
+      default: g_port[3].agent.partner_wake();
+    endcase
+  endfunction
+
+  function automatic bit in_l1(input int port);
+    return dl_link_up[port] && (dl_pm_state[port] >= 3'd2 && dl_pm_state[port] <= 3'd4);
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Link partner settings
+  // --------------------------------------------------------------------------
+
+  // Credits not limiting: the largest windows that the counters allow
+  task automatic partner_defaults(input int port);
+    for (int t = 0; t < 6; t++) begin
+      credit_window[port][t] = (t % 2 == 0) ? 120 : 2000;
+      credit_start[port][t] = credit_window[port][t];
+      credit_step[port][t] = 0;
+    end
+    credit_infinite[port] = 6'd0;
+    credit_freeze[port] = 6'd0;
+    ready_percent[port] = 100;
+    link_enable[port] = 1;
+    l1_entry_delay[port] = 6;
+    l1_exit_delay[port] = 10;
+    gap_percent[port] = 0;
+    ingress_hold[port] = 0;
+    dl_ltr_valid[port] = 0;
+    dl_ltr_value[port] = 0;
+    dl_ltr_scale[port] = 0;
+  endtask
+
+  task automatic partner_window(input int port, input int headers, input int data, input int step);
+    for (int t = 0; t < 6; t++) begin
+      credit_window[port][t] = (t % 2 == 0) ? headers : data;
+      credit_start[port][t] = credit_window[port][t];
+      credit_step[port][t] = step;
+    end
+  endtask
+
+  function automatic bit links_up();
+    for (int p = 0; p < 4; p++)
+      if (dl_link_up[p] !== 1'b1 || dl_pm_state[p] == 3'd6)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_links(input string what);
+    int waited;
+    waited = 0;
+    while (!links_up()) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("%s: links not up", what));
+        return;
+      end
+    end
+  endtask
+
+  // Take the link down and up again so that the partner advertises its start credits
+  task automatic retrain(input int port);
+    link_enable[port] = 0;
+    wait_cycles(4);
+    link_enable[port] = 1;
+  endtask
+
+  task automatic retrain_all();
+    for (int p = 0; p < 4; p++)
+      link_enable[p] = 0;
+    wait_cycles(4);
+    for (int p = 0; p < 4; p++)
+      link_enable[p] = 1;
+    wait_links("retrain");
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_l1(input int port, input string what);
+    int waited;
+    waited = 0;
+    while (!in_l1(port)) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 300) begin
+        fail($sformatf("%s: port %0d not in L1", what, port));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_awake(input int port, input string what);
+    int waited;
+    waited = 0;
+    while (dl_link_up[port] !== 1'b1 || dl_pm_state[port] > 3'd1) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 600) begin
+        fail($sformatf("%s: port %0d not back in L0", what, port));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit all_drained();
+    for (int p = 0; p < 4; p++)
+      if (pending[p] != 0 || queued[p] != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // Every TLP out, then every switch-core credit back
+  task automatic drain(input string what, input int timeout = 4000);
+    int waited;
+    wait_cycles(2);
+    waited = 0;
+    while (!all_drained()) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: traffic not drained after %0d cycles", what, timeout));
+        for (int p = 0; p < 4; p++)
+          $display("  port %0d: waiting %0d, queued %0d, credits out %0d, pm %0d, link %b",
+                   p, pending[p], queued[p], credits_out[p], dl_pm_state[p], dl_link_up[p]);
+        return;
+      end
+    end
+    wait_cycles(24);
+    for (int p = 0; p < 4; p++)
+      if (credits_out[p] != 0)
+        fail($sformatf("%s: port %0d has %0d switch-core credits not returned", what, p,
+                       credits_out[p]));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+
+  function automatic void apply_shadow();
+    cfg_up_l1_en = shadow[REG_CTRL >> 2][0];
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] pctrl;
+      logic [31:0] ltrth;
+      pctrl = shadow[port_reg(p, REG_PCTRL) >> 2];
+      ltrth = shadow[port_reg(p, REG_LTRTH) >> 2];
+      cfg_l0s_en[p] = pctrl[0];
+      cfg_l1_en[p] = pctrl[1];
+      cfg_l12_en[p] = pctrl[2];
+      cfg_l0s_idle[p] = int'(shadow[port_reg(p, REG_L0S) >> 2][15:0]);
+      cfg_th_value[p] = ltrth[9:0];
+      cfg_th_scale[p] = ltrth[12:10];
+    end
+  endfunction
+
+  function automatic void shadow_reset();
+    for (int i = 0; i < 1024; i++)
+      shadow[i] = reg_reset(12'(i << 2));
+    apply_shadow();
+  endfunction
+
+  // The core domain may run either value for 2 us
+  function automatic void unsettle();
+    cfg_settled = 0;
+    settle_at = $realtime + 2100.0;
+  endfunction
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    unsettle();
+    ahb.write(address, data);
+    if (reg_kind(address) == REG_CONTROL) begin
+      shadow[address >> 2] = data & reg_write_mask(address);
+      apply_shadow();
+    end
+    unsettle();
+  endtask
+
+  task automatic reg_check(input logic [11:0] address, input logic [31:0] expected,
+                           input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    ahb.read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", address, data,
+                     expected, mask));
+  endtask
+
+  task automatic wait_settled();
+    while (!cfg_settled)
+      @(negedge core_clk);
+    wait_cycles(2);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Start of every run
+  // --------------------------------------------------------------------------
+
+  task automatic bring_up();
+    for (int p = 0; p < 4; p++)
+      partner_defaults(p);
+    shadow_reset();
+    core_rst_n = 0;
+    fabric_rst_n = 0;
+    wait_cycles(10);
+    #(period_ns / 4.0);
+    core_rst_n = 1;
+    fabric_rst_n = 1;
+    wait_cycles(6);
+    checks_on = 1;
+    wait_links("bring-up");
+    wait_cycles(4);
+  endtask
+
+  task automatic pulse_core_reset(input int length);
+    unsettle();
+    @(negedge core_clk);
+    #(period_ns / 4.0);
+    core_rst_n = 0;
+    wait_cycles(length);
+    #(period_ns / 4.0);
+    core_rst_n = 1;
+    unsettle();
+  endtask
+
+  task automatic print_counts();
+    for (int p = 0; p < 4; p++)
+      $display("port %0d: %0d TLPs in, %0d out, %0d beats, %0d L1 accepted, %0d rejected, %0d L0s",
+               p, tlp_in[p], tlp_out[p], egress_beats[p], l1_accepts[p], l1_rejects[p],
+               l0s_entries[p]);
+  endtask
+
+  // ==========================================================================
+  // workload: sustained mixed traffic and egress rate
+  // ==========================================================================
+
+  task automatic keep_fed(input int depth);
+    for (int p = 0; p < 4; p++)
+      for (int k = pending[p]; k < depth; k++)
+        send_random(p);
+  endtask
+
+  task automatic test_workload();
+    int  start_beats [4];
+    real rate;
+    real slowest;
+    int  window;
+
+    bring_up();
+    window = 8000;
+
+    // warm-up, then the measured window
+    for (int k = 0; k < 1500; k += 50) begin
+      keep_fed(300);
+      wait_cycles(50);
+    end
+    for (int p = 0; p < 4; p++)
+      start_beats[p] = egress_beats[p];
+    for (int k = 0; k < window; k += 50) begin
+      keep_fed(300);
+      wait_cycles(50);
+    end
+    slowest = 1.0e9;
+    for (int p = 0; p < 4; p++) begin
+      rate = real'(egress_beats[p] - start_beats[p]) * 128.0 / (real'(window) * period_ns);
+      $display("port %0d egress %0.2f Gb/s", p, rate);
+      if (rate < slowest)
+        slowest = rate;
+    end
+    $display("FIGURE egress_gbps %0.2f", slowest);
+
+    drain("workload", 8000);
+
+    // idle into L0s, then the counters
+    wait_cycles(400);
+    wait_settled();
+    #(2100ns);
+    for (int p = 0; p < 4; p++) begin
+      reg_check(port_reg(p, REG_TLPCNT), {16'(tlp_out[p]), 16'(tlp_in[p])});
+      reg_check(port_reg(p, REG_L0SCNT), 32'(16'(l0s_entries[p])));
+      if (dl_l0s_req[p] !== 1'b1)
+        fail($sformatf("port %0d not in L0s after the workload", p));
+    end
+    print_counts();
+  endtask
+
+  // ==========================================================================
+  // ordering: PCIe ordering rules and the release pick
+  // ==========================================================================
+
+  // Partner grants nothing on its own; the test raises the limits
+  task automatic manual_credits();
+    for (int p = 0; p < 4; p++)
+      for (int t = 0; t < 6; t++) begin
+        credit_window[p][t] = 0;
+        credit_start[p][t] = 0;
+        credit_step[p][t] = 0;
+      end
+    retrain_all();
+  endtask
+
+  task automatic grant(input int port, input int credit_type, input int amount);
+    case (port)
+      0:       g_port[0].agent.grant(credit_type, amount);
+      1:       g_port[1].agent.grant(credit_type, amount);
+      2:       g_port[2].agent.grant(credit_type, amount);
+      default: g_port[3].agent.grant(credit_type, amount);
+    endcase
+  endtask
+
+  task automatic grant_all(input int credit_type, input int amount);
+    for (int p = 0; p < 4; p++)
+      grant(p, credit_type, amount);
+  endtask
+
+  task automatic expect_out(input int expected [4], input string what);
+    for (int p = 0; p < 4; p++)
+      if (tlp_out[p] != expected[p])
+        fail($sformatf("%s: port %0d sent %0d TLPs, expected %0d", what, p, tlp_out[p],
+                       expected[p]));
+  endtask
+
+  task automatic test_ordering();
+    int base [4];
+    int expected [4];
+
+    bring_up();
+    manual_credits();
+    drain("start");
+
+    // posted and completions pass a non-posted request without credits
+    for (int p = 0; p < 4; p++) begin
+      base[p] = tlp_out[p];
+      grant(p, FC_PH, 2);
+      grant(p, FC_PD, 40);
+      grant(p, FC_CPLH, 2);
+      grant(p, FC_CPLD, 8);
+      send(p, K_MRD, 0);
+      send(p, K_MWR, 1 + 40 * p);
+      send(p, K_CPLD, 4 + p);
+      send(p, K_CPL, 0);
+      send(p, K_MSG, 0);
+    end
+    wait_cycles(150);
+    for (int p = 0; p < 4; p++)
+      expected[p] = base[p] + 4;
+    expect_out(expected, "posted passing blocked non-posted");
+    grant_all(FC_NPH, 1);
+    drain("posted passing blocked non-posted");
+
+    // posted and non-posted pass a completion without credits
+    for (int p = 0; p < 4; p++) begin
+      base[p] = tlp_out[p];
+      grant(p, FC_PH, 1);
+      grant(p, FC_PD, 4);
+      grant(p, FC_NPH, 2);
+      grant(p, FC_NPD, 1);
+      send(p, K_CPLD, 16);
+      send(p, K_MWR, 8);
+      send(p, K_MRD, 0);
+      send(p, K_CFGWR, 1);
+    end
+    wait_cycles(150);
+    for (int p = 0; p < 4; p++)
+      expected[p] = base[p] + 3;
+    expect_out(expected, "posted passing blocked completion");
+    grant_all(FC_CPLH, 1);
+    grant_all(FC_CPLD, 4);
+    drain("posted passing blocked completion");
+
+    // RO and IDO against a posted write without credits
+    for (int p = 0; p < 4; p++) begin
+      base[p] = tlp_out[p];
+      grant(p, FC_NPH, 2);
+      grant(p, FC_CPLH, 3);
+      grant(p, FC_CPLD, 2);
+      send(p, K_MWR, 4 + p, 0, 0, ID_A);
+      send(p, K_CPLD, 2, 1, 0, ID_A);
+      send(p, K_MRD, 0, 0, 1, ID_B);
+      send(p, K_CPL, 0, 0, 1, ID_C);
+      send(p, K_MRD, 0, 0, 1, ID_A);
+      send(p, K_CPLD, 1, 0, 0, ID_B);
+    end
+    wait_cycles(150);
+    for (int p = 0; p < 4; p++)
+      expected[p] = base[p] + 3;
+    expect_out(expected, "relaxed and ID-based ordering");
+    grant_all(FC_PH, 1);
+    grant_all(FC_PD, 2);
+    drain("relaxed and ID-based ordering");
+
+    // RO does not let a request pass, nor IDO with the ID of a later write
+    for (int p = 0; p < 4; p++) begin
+      base[p] = tlp_out[p];
+      grant(p, FC_NPH, 2);
+      grant(p, FC_NPD, 1);
+      grant(p, FC_CPLH, 2);
+      grant(p, FC_CPLD, 1);
+      send(p, K_MWR, 2, 0, 0, ID_A);
+      send(p, K_MWR, 2, 0, 0, ID_B);
+      send(p, K_MRD, 0, 1, 0, ID_C);
+      send(p, K_ATOMIC, 2, 1, 1, ID_B);
+      send(p, K_CPL, 0, 0, 1, ID_B);
+      send(p, K_CPLD, 3, 0, 1, ID_D);
+    end
+    wait_cycles(150);
+    expect_out(base, "requests behind blocked writes");
+    grant_all(FC_PH, 1);
+    grant_all(FC_PD, 1);
+    wait_cycles(150);
+    for (int p = 0; p < 4; p++)
+      expected[p] = base[p] + 1;
+    expect_out(expected, "requests behind the second write");
+    grant_all(FC_PH, 1);
+    grant_all(FC_PD, 1);
+    drain("requests behind blocked writes");
+
+    // a write released in the cycle a request or completion arrives (R2)
+    for (int offset = -3; offset <= 8; offset++) begin
+      for (int p = 0; p < 4; p++) begin
+        send(p, K_MWR, 1 + p, 0, 0, ID_A);
+        grant(p, (p % 2 == 0) ? FC_NPH : FC_CPLH, 1);
+      end
+      wait_cycles(40);
+      for (int step = -3; step <= 8; step++) begin
+        if (step == 0) begin
+          grant_all(FC_PH, 1);
+          grant_all(FC_PD, 1);
+        end
+        if (step == offset)
+          for (int p = 0; p < 4; p++)
+            send(p, (p % 2 == 0) ? K_MRD : K_CPL, 0, 0, 0, ID_A);
+        wait_cycles(1);
+      end
+      drain($sformatf("release collision at offset %0d", offset), 200);
+    end
+
+    // a completion right behind a long write still arriving (R2)
+    for (int p = 0; p < 4; p++) begin
+      gap_percent[p] = 60;
+      grant(p, FC_PH, 2);
+      grant(p, FC_PD, 64);
+      grant(p, FC_CPLH, 2);
+      grant(p, FC_CPLD, 1);
+      send(p, K_MWR, 128, 0, 0, ID_A);
+      send(p, K_CPL, 0, 0, 0, ID_B);
+      send(p, K_MWR, 128, 0, 1, ID_A);
+      send(p, K_CPLD, 1, 0, 1, ID_A);
+    end
+    drain("completion behind a long write");
+    for (int p = 0; p < 4; p++)
+      gap_percent[p] = 0;
+
+    // each class starved of partner credits in turn under mixed traffic
+    for (int p = 0; p < 4; p++)
+      partner_window(p, 12, 96, 0);
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int p = 0; p < 4; p++) begin
+        credit_freeze[p] = 6'b11 << (2 * phase);
+        for (int k = 0; k < 30; k++)
+          send_random(p);
+      end
+      wait_cycles(600);
+      for (int p = 0; p < 4; p++)
+        credit_freeze[p] = 0;
+      drain($sformatf("class %0d starved", phase), 6000);
+    end
+  endtask
+
+  // ==========================================================================
+  // credits: partner credits one at a time, stalls, credit returns
+  // ==========================================================================
+
+  task automatic test_credits();
+    int kinds [3];
+    int data_kinds [3];
+
+    bring_up();
+    kinds[0] = K_MSG;
+    kinds[1] = K_MRD;
+    kinds[2] = K_CPL;
+    data_kinds[0] = K_MWR;
+    data_kinds[1] = K_CFGWR;
+    data_kinds[2] = K_CPLD;
+
+    // one header credit at a time against back-to-back one-beat TLPs (R1)
+    for (int step = 0; step < 4; step++) begin
+      for (int c = 0; c < 3; c++) begin
+        for (int p = 0; p < 4; p++) begin
+          partner_defaults(p);
+          credit_window[p][2 * c] = 1;
+          credit_start[p][2 * c] = 1;
+          credit_step[p][2 * c] = (step == 0) ? 0 : 3 * step + p;
+        end
+        retrain_all();
+        for (int p = 0; p < 4; p++)
+          for (int k = 0; k < 16; k++)
+            send(p, kinds[c], 0, 1'(urand(2)), 1'(urand(2)), ID_A);
+        drain($sformatf("one header credit, class %0d, step %0d", c, step), 3000);
+      end
+    end
+
+    // one data credit at a time against one-DW writes and completions (R1)
+    for (int step = 0; step < 3; step++) begin
+      for (int c = 0; c < 3; c++) begin
+        for (int p = 0; p < 4; p++) begin
+          partner_defaults(p);
+          credit_window[p][2 * c + 1] = 1;
+          credit_start[p][2 * c + 1] = 1;
+          credit_step[p][2 * c + 1] = (step == 0) ? 0 : 4 * step + p;
+        end
+        retrain_all();
+        for (int p = 0; p < 4; p++)
+          for (int k = 0; k < 12; k++)
+            send(p, data_kinds[c], 1, 0, 0, ID_B);
+        drain($sformatf("one data credit, class %0d, step %0d", c, step), 3000);
+      end
+    end
+
+    // mixed classes against a small window that opens slowly
+    for (int p = 0; p < 4; p++) begin
+      partner_defaults(p);
+      partner_window(p, 2, 40, 2 + p);
+      credit_start[p][FC_PD] = 9;
+      credit_start[p][FC_NPD] = 9;
+      credit_start[p][FC_CPLD] = 9;
+    end
+    retrain_all();
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 40; k++)
+        send_random(p);
+    drain("small partner window", 20000);
+
+    // data-link stall inside a 512-byte write with the posted queue full (R8)
+    for (int p = 0; p < 4; p++) begin
+      partner_defaults(p);
+      for (int k = 0; k < 7; k++)
+        send(p, K_MWR, 128, 0, 0, ID_A);
+    end
+    while (egress_beats[0] < 5 || egress_beats[3] < 5)
+      wait_cycles(1);
+    for (int p = 0; p < 4; p++)
+      ready_percent[p] = 0;
+    wait_cycles(400);
+    for (int p = 0; p < 4; p++)
+      if (pending[p] == 0)
+        fail($sformatf("port %0d: switch core not held back by a full posted queue", p));
+    for (int p = 0; p < 4; p++)
+      ready_percent[p] = 100;
+    drain("stall in a full posted queue");
+
+    // random back-pressure from the data-link layer and gaps from the switch core
+    for (int p = 0; p < 4; p++) begin
+      partner_defaults(p);
+      ready_percent[p] = 30 + 20 * p;
+      gap_percent[p] = 10 * p;
+      for (int k = 0; k < 60; k++)
+        send_random(p);
+    end
+    drain("random back-pressure", 20000);
+  endtask
+
+  // ==========================================================================
+  // power: L0s, L1 entry and exit, upstream requests
+  // ==========================================================================
+
+  task automatic all_to_l1(input string what);
+    for (int p = 0; p < 4; p++) begin
+      request_l1(p);
+      wait_cycles(2);
+    end
+    for (int p = 0; p < 4; p++)
+      wait_l1(p, what);
+  endtask
+
+  task automatic all_awake(input string what);
+    for (int p = 0; p < 4; p++)
+      wait_awake(p, what);
+  endtask
+
+  task automatic wake_all(input string what);
+    for (int p = 0; p < 4; p++)
+      if (in_l1(p))
+        send(p, K_MRD, 0);
+    drain(what);
+    all_awake(what);
+  endtask
+
+  task automatic test_power();
+    bring_up();
+    reg_write(port_reg(0, REG_L0S), 32'd0);
+    reg_write(port_reg(1, REG_L0S), 32'd5);
+    reg_write(port_reg(2, REG_L0S), 32'd40);
+    reg_write(port_reg(3, REG_L0S), 32'd130);
+    wait_settled();
+
+    // L0s on the idle timer
+    for (int round = 0; round < 8; round++) begin
+      for (int p = 0; p < 4; p++)
+        for (int k = urand(3); k >= 0; k--)
+          send(p, K_MRD, 0);
+      wait_cycles(10 + urand(200));
+    end
+    drain("L0s bursts");
+    wait_cycles(200);
+    for (int p = 0; p < 4; p++)
+      if (dl_l0s_req[p] !== 1'b1 || dl_pm_state[p] != 3'd1)
+        fail($sformatf("port %0d not in L0s when idle", p));
+
+    // L0S_EN clear, and the link dropped while in L0s
+    reg_write(port_reg(1, REG_PCTRL), 32'h2);
+    wait_settled();
+    wait_cycles(100);
+    link_enable[2] = 0;
+    wait_cycles(30);
+    link_enable[2] = 1;
+    wait_links("link dropped in L0s");
+    reg_write(port_reg(1, REG_PCTRL), 32'h3);
+    wait_settled();
+
+    // L1 accepted from L0 and L0s, left by traffic
+    for (int p = 0; p < 4; p++)
+      send(p, K_MWR, 4);
+    drain("before L1");
+    all_to_l1("accept");
+    wait_cycles(50);
+    for (int p = 0; p < 4; p++) begin
+      send(p, K_MRD, 0);
+      wait_cycles(7 * p);
+    end
+    drain("wake by traffic");
+    all_awake("wake by traffic");
+
+    // L1 rejected under each condition
+    reg_write(port_reg(0, REG_PCTRL), 32'h1);
+    wait_settled();
+    ready_percent[1] = 0;
+    send(1, K_MRD, 0);
+    link_enable[2] = 0;
+    gap_percent[3] = 95;
+    send(3, K_MWR, 128);
+    wait_cycles(20);
+    for (int p = 0; p < 4; p++)
+      request_l1(p);
+    wait_cycles(20);
+    for (int p = 0; p < 4; p++)
+      if (in_l1(p))
+        fail($sformatf("port %0d entered L1 on a request that had to be rejected", p));
+    ready_percent[1] = 100;
+    link_enable[2] = 1;
+    gap_percent[3] = 0;
+    drain("rejected requests");
+    wait_links("rejected requests");
+    reg_write(port_reg(0, REG_PCTRL), 32'h3);
+    wait_settled();
+
+    // a request while already in L1 is rejected
+    request_l1(3);
+    wait_l1(3, "second request");
+    wait_cycles(10);
+    request_l1(3);
+    wait_cycles(10);
+    send(3, K_CPLD, 8);
+    drain("second request");
+
+    // a TLP at each offset around the request, the accept and L1 entry (R3)
+    for (int offset = -5; offset <= 26; offset++) begin
+      all_awake("offset sweep");
+      wait_cycles(8);
+      for (int p = 0; p < 4; p++)
+        l1_entry_delay[p] = 1 + 4 * p;
+      for (int step = -5; step <= 26; step++) begin
+        if (step == 0)
+          for (int p = 0; p < 4; p++)
+            request_l1(p);
+        if (step == offset)
+          for (int p = 0; p < 4; p++)
+            send(p, (p == 1) ? K_MWR : K_MRD, 2);
+        wait_cycles(1);
+      end
+      drain($sformatf("TLP at offset %0d from the L1 request", offset), 600);
+    end
+    all_awake("offset sweep");
+
+    // a TLP held in egress across the request and L1 entry
+    for (int offset = -2; offset <= 6; offset++) begin
+      all_awake("held in egress");
+      wait_cycles(8);
+      for (int p = 0; p < 4; p++) begin
+        ready_percent[p] = 0;
+        l1_entry_delay[p] = 2 + p;
+      end
+      for (int step = -2; step <= 6; step++) begin
+        if (step == 0)
+          for (int p = 0; p < 4; p++)
+            request_l1(p);
+        if (step == offset)
+          for (int p = 0; p < 4; p++)
+            send(p, K_MRD, 0);
+        wait_cycles(1);
+      end
+      wait_cycles(60);
+      for (int p = 0; p < 4; p++)
+        ready_percent[p] = 100;
+      drain($sformatf("TLP held in egress at offset %0d", offset), 600);
+    end
+    for (int p = 0; p < 4; p++)
+      l1_entry_delay[p] = 6;
+    all_awake("held in egress");
+
+    // all four asleep, then a TLP for one port
+    up_exit_delay = 12;
+    wait_cycles(20);
+    all_to_l1("upstream sleep");
+    wait_cycles(40);
+    if (up_l1_req !== 1'b1 || up_link_state != 3'd2)
+      fail("upstream L1 not requested with every port in L1");
+    send(2, K_MRD, 0);
+    drain("upstream exit by traffic");
+    wake_all("upstream exit by traffic");
+
+    // the endpoint leaves L1 by itself
+    all_to_l1("upstream sleep");
+    wait_cycles(40);
+    partner_wake(1);
+    wait_cycles(60);
+    wake_all("endpoint exit");
+
+    // a port with the link down sleeps too
+    link_enable[3] = 0;
+    for (int p = 0; p < 3; p++) begin
+      request_l1(p);
+      wait_cycles(2);
+    end
+    for (int p = 0; p < 3; p++)
+      wait_l1(p, "link down");
+    wait_cycles(40);
+    if (up_l1_req !== 1'b1)
+      fail("upstream L1 not requested with three ports in L1 and one link down");
+    send(0, K_CPL, 0);
+    send(1, K_MWR, 16);
+    drain("link down and two exits");
+    link_enable[3] = 1;
+    wait_links("link down");
+    wake_all("link down");
+
+    // UP_L1_EN clear
+    reg_write(REG_CTRL, 32'h0);
+    wait_settled();
+    all_to_l1("UP_L1_EN clear");
+    wait_cycles(40);
+    for (int p = 0; p < 4; p++)
+      send(p, K_MRD, 0);
+    drain("UP_L1_EN clear");
+    reg_write(REG_CTRL, 32'h1);
+    wait_settled();
+
+    $display("FIGURE l1_exit_cycles %0d", max_exit_latency());
+    $display("FIGURE upstream_exit_cycles %0d", up_exit_worst);
+    print_counts();
+  endtask
+
+  function automatic int max_exit_latency();
+    int worst;
+    worst = 0;
+    for (int p = 0; p < 4; p++)
+      if (exit_worst[p] > worst)
+        worst = exit_worst[p];
+    return worst;
+  endfunction
+
+  // ==========================================================================
+  // pair: L1.2 permission and LTR
+  // ==========================================================================
+
+  task automatic set_ltr(input int port, input logic valid, input int value, input int scale);
+    dl_ltr_valid[port] = valid;
+    dl_ltr_value[port] = 10'(value);
+    dl_ltr_scale[port] = 3'(scale);
+  endtask
+
+  task automatic expect_allow(input int pair, input logic expected, input string what);
+    if (dl_l12_allow[2 * pair] !== expected || dl_l12_allow[2 * pair + 1] !== expected)
+      fail($sformatf("%s: l12_allow of pair %0d is %b %b, expected %b", what, pair,
+                     dl_l12_allow[2 * pair], dl_l12_allow[2 * pair + 1], expected));
+  endtask
+
+  task automatic test_pair();
+    bring_up();
+    for (int p = 0; p < 4; p++)
+      reg_write(port_reg(p, REG_PCTRL), 32'h7);
+    reg_write(port_reg(0, REG_LTRTH), {19'd0, 3'd2, 10'd100});
+    reg_write(port_reg(1, REG_LTRTH), 32'd0);
+    reg_write(port_reg(2, REG_LTRTH), {19'd0, 3'd1, 10'd500});
+    reg_write(port_reg(3, REG_LTRTH), {19'd0, 3'd5, 10'd1023});
+    set_ltr(0, 1, 200, 2);
+    set_ltr(1, 0, 0, 0);
+    set_ltr(2, 1, 500, 1);
+    set_ltr(3, 1, 10, 7);
+    wait_settled();
+
+    // one port of the pair ready first, then both
+    request_l1(0);
+    wait_l1(0, "pair 0");
+    wait_cycles(40);
+    expect_allow(0, 0, "one port in L1");
+    request_l1(1);
+    wait_l1(1, "pair 0");
+    wait_cycles(20);
+    expect_allow(0, 1, "both ports in L1");
+    if (dl_pm_state[0] != 3'd4 || dl_pm_state[1] != 3'd4)
+      fail("pair 0 not in L1.2");
+
+    // either one exits
+    send(1, K_MRD, 0);
+    wait_cycles(8);
+    expect_allow(0, 0, "port 1 exit");
+    drain("port 1 exit");
+    request_l1(1);
+    wait_l1(1, "pair 0 again");
+    wait_cycles(20);
+    expect_allow(0, 1, "both in L1 again");
+    partner_wake(0);
+    wait_cycles(10);
+    expect_allow(0, 0, "endpoint exit of port 0");
+    wake_all("pair 0");
+
+    // tolerance equal to the threshold, and scales 6 and 7
+    request_l1(2);
+    request_l1(3);
+    wait_l1(2, "pair 1");
+    wait_l1(3, "pair 1");
+    wait_cycles(30);
+    expect_allow(1, 0, "tolerance equal to the threshold");
+    set_ltr(2, 1, 501, 1);
+    wait_cycles(30);
+    expect_allow(1, 0, "port 3 below its threshold");
+    set_ltr(3, 1, 1023, 6);
+    wait_cycles(30);
+    expect_allow(1, 0, "scale 6 taken as 5");
+    set_ltr(3, 0, 1023, 6);
+    wait_cycles(30);
+    expect_allow(1, 1, "no requirement on port 3");
+    set_ltr(2, 1, 0, 0);
+    wait_cycles(30);
+    expect_allow(1, 0, "port 2 below its threshold");
+    set_ltr(2, 0, 0, 0);
+    wait_cycles(30);
+    expect_allow(1, 1, "pair 1 ready again");
+    reg_write(port_reg(3, REG_PCTRL), 32'h3);
+    wait_settled();
+    expect_allow(1, 0, "L12_EN clear on port 3");
+    reg_write(port_reg(3, REG_PCTRL), 32'h7);
+    wait_settled();
+    expect_allow(1, 1, "L12_EN set again");
+    send(2, K_CPL, 0);
+    send(3, K_MWR, 1);
+    drain("pair 1 exit");
+    wake_all("pair 1");
+
+    // an exit on the edge at which both become ready
+    set_ltr(0, 0, 0, 0);
+    for (int offset = -8; offset <= 4; offset++) begin
+      request_l1(0);
+      wait_l1(0, "exit on the edge");
+      l1_entry_delay[1] = 10;
+      request_l1(1);
+      for (int step = 0; step < 30; step++) begin
+        if (step == 13 + offset)
+          send(0, K_MRD, 0);
+        wait_cycles(1);
+      end
+      wait_cycles(30);
+      if (in_l1(1))
+        send(1, K_MRD, 0);
+      drain($sformatf("exit on the edge, offset %0d", offset), 600);
+      wake_all("exit on the edge");
+    end
+    l1_entry_delay[1] = 6;
+
+    // smallest LTR upstream, ties and links down
+    set_ltr(0, 1, 32, 0);
+    set_ltr(1, 1, 1, 1);
+    set_ltr(2, 1, 5, 1);
+    set_ltr(3, 0, 0, 0);
+    wait_cycles(20);
+    set_ltr(3, 1, 1, 1);
+    wait_cycles(20);
+    set_ltr(0, 1, 33, 0);
+    wait_cycles(20);
+    link_enable[1] = 0;
+    wait_cycles(20);
+    set_ltr(2, 1, 1023, 7);
+    set_ltr(3, 1, 1023, 5);
+    wait_cycles(20);
+    set_ltr(0, 0, 0, 0);
+    wait_cycles(20);
+    set_ltr(3, 0, 0, 0);
+    set_ltr(2, 0, 0, 0);
+    wait_cycles(20);
+    if (up_ltr_valid !== 1'b0)
+      fail("up_ltr_valid high with no port reporting");
+    link_enable[1] = 1;
+    wait_links("LTR");
+    wait_cycles(20);
+    if (up_ltr_valid !== 1'b1 || up_ltr_value != 10'd1 || up_ltr_scale != 3'd1)
+      fail("up_ltr not port 1 after its link came up");
+    for (int k = 0; k < 40; k++) begin
+      set_ltr(urand(4), 1'(urand(2)), urand(1024), urand(8));
+      wait_cycles(1 + urand(12));
+    end
+    for (int p = 0; p < 4; p++)
+      set_ltr(p, 0, 0, 0);
+    wait_cycles(20);
+    if (l12_rises == 0)
+      fail("l12_allow never rose");
+  endtask
+
+  // ==========================================================================
+  // registers: reset values, access rules, counters
+  // ==========================================================================
+
+  task automatic check_all_registers(input string what);
+    for (int address = 0; address < 'h1000; address += 4) begin
+      int kind;
+      kind = reg_kind(12'(address));
+      if (kind == REG_CONTROL || address == REG_ID)
+        reg_check(12'(address), shadow[address >> 2]);
+      else if (kind == REG_UNUSED && (address < 'h200 || address % 'h100 == 'h40 ||
+                                      address >= 'hFF0))
+        reg_check(12'(address), 32'h0);
+    end
+  endtask
+
+  task automatic check_status(input string what);
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] expected;
+      expected = {24'd0, (queued[p] == 0), dl_l12_allow[p], dl_exit_req[p], dl_l0s_req[p],
+                  dl_link_up[p], dl_pm_state[p]};
+      reg_check(port_reg(p, REG_PSTAT), expected);
+    end
+    reg_check(REG_STATUS, {13'd0, (up_ltr_valid ? up_ltr_scale : 3'd0),
+                           (up_ltr_valid ? up_ltr_value : 10'd0), up_ltr_valid, up_exit_req,
+                           up_l1_req, up_link_state},
+              up_ltr_valid ? 32'h7FFFF : 32'h3F);
+  endtask
+
+  task automatic check_counters(input int tlp_in_base [4], input int tlp_out_base [4],
+                                input int accept_base [4], input int reject_base [4],
+                                input int l0s_base [4]);
+    for (int p = 0; p < 4; p++) begin
+      reg_check(port_reg(p, REG_TLPCNT), {16'(tlp_out[p] - tlp_out_base[p]),
+                                          16'(tlp_in[p] - tlp_in_base[p])});
+      reg_check(port_reg(p, REG_L1CNT), {16'(l1_rejects[p] - reject_base[p]),
+                                         16'(l1_accepts[p] - accept_base[p])});
+      reg_check(port_reg(p, REG_L0SCNT), 32'(16'(l0s_entries[p] - l0s_base[p])));
+    end
+  endtask
+
+  // A counter read returns a count that held within the last 2 us
+  function automatic bit count_in_window(input logic [15:0] value, input int history [4096],
+                                         input int lookback);
+    int newest;
+    int oldest;
+    newest = history[history_cycle % 4096];
+    oldest = history[(history_cycle - lookback) % 4096];
+    return 16'(value - 16'(oldest)) <= 16'(newest + 1 - oldest);
+  endfunction
+
+  task automatic check_counters_live();
+    logic [31:0] data;
+    int          lookback;
+    lookback = int'(2000.0 / period_ns) + 8;
+    for (int k = 0; k < 60; k++) begin
+      int p;
+      p = k % 4;
+      ahb.read(port_reg(p, REG_TLPCNT), data);
+      if (!count_in_window(data[15:0], history_in[p], lookback) ||
+          !count_in_window(data[31:16], history_out[p], lookback))
+        fail($sformatf("port %0d TLPCNT %08h outside the counts of the last 2 us (in %0d, out %0d)",
+                       p, data, tlp_in[p], tlp_out[p]));
+      ahb.read(port_reg(p, REG_L0SCNT), data);
+      if (!count_in_window(data[15:0], history_l0s[p], lookback))
+        fail($sformatf("port %0d L0SCNT %08h outside the counts of the last 2 us (now %0d)",
+                       p, data, l0s_entries[p]));
+      wait_cycles(urand(120));
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] previous [4];
+    bit          error_response;
+    int          zero [4];
+
+    bring_up();
+    for (int p = 0; p < 4; p++)
+      zero[p] = 0;
+
+    // reset values, unused addresses
+    check_all_registers("reset values");
+
+    // control registers: every writable bit, then a pattern
+    for (int pass = 0; pass < 3; pass++) begin
+      logic [31:0] pattern;
+      pattern = (pass == 0) ? 32'hFFFF_FFFF : (pass == 1) ? 32'h0000_0000 : 32'hA5C3_9E17;
+      reg_write(REG_CTRL, pattern);
+      for (int p = 0; p < 4; p++) begin
+        reg_write(port_reg(p, REG_PCTRL), pattern ^ p);
+        reg_write(port_reg(p, REG_L0S), pattern ^ (p << 4));
+        reg_write(port_reg(p, REG_LTRTH), pattern ^ (p << 8));
+      end
+      check_all_registers("written values");
+    end
+
+    // read-only and unused addresses ignore writes
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(12'h00C, 32'hFFFF_FFFF);
+    reg_write(12'h0FC, 32'hFFFF_FFFF);
+    reg_write(12'h200, 32'hFFFF_FFFF);
+    reg_write(12'hFFC, 32'hFFFF_FFFF);
+    for (int p = 0; p < 4; p++) begin
+      reg_write(port_reg(p, REG_PSTAT), 32'hFFFF_FFFF);
+      reg_write(port_reg(p, REG_TLPCNT), 32'hFFFF_FFFF);
+      reg_write(port_reg(p, REG_L1CNT), 32'hFFFF_FFFF);
+      reg_write(port_reg(p, REG_L0SCNT), 32'hFFFF_FFFF);
+      reg_write(port_reg(p, 12'h11C), 32'hFFFF_FFFF);
+      reg_write(port_reg(p, 12'h13C), 32'hFFFF_FFFF);
+    end
+    check_all_registers("after writes to read-only addresses");
+    reg_check(12'h200, 32'h0);
+    reg_check(12'hFFC, 32'h0);
+    for (int p = 0; p < 4; p++)
+      reg_check(port_reg(p, REG_TLPCNT), 32'h0);
+
+    // ERROR on other sizes and on unaligned addresses, with no effect
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      ahb.transfer(port_reg(1, REG_L0S), 1'b1, 3'(size), 32'h0000_1234, data, error_response);
+      if (!error_response)
+        fail($sformatf("no ERROR on a write of size %0d", size));
+      ahb.transfer(REG_ID, 1'b0, 3'(size), 32'h0, data, error_response);
+      if (!error_response)
+        fail($sformatf("no ERROR on a read of size %0d", size));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb.transfer(12'(REG_CTRL + offset), 1'b1, 3'd2, 32'h0, data, error_response);
+      if (!error_response)
+        fail($sformatf("no ERROR on a write to %03h", REG_CTRL + offset));
+      ahb.transfer(12'(port_reg(2, REG_LTRTH) + offset), 1'b0, 3'd2, 32'h0, data, error_response);
+      if (!error_response)
+        fail($sformatf("no ERROR on a read of %03h", port_reg(2, REG_LTRTH) + offset));
+    end
+    check_all_registers("after ERROR responses");
+
+    // writes in consecutive cycles, and a read right after a write
+    unsettle();
+    ahb.transfer_pair(port_reg(0, REG_L0S), 1'b1, 32'h0000_0011, port_reg(0, REG_L0S), 1'b1,
+                      32'h0000_0022, data);
+    ahb.transfer_pair(port_reg(3, REG_LTRTH), 1'b1, 32'h0000_0ABC, port_reg(3, REG_LTRTH), 1'b0,
+                      32'h0, data);
+    if (data !== 32'h0000_0ABC)
+      fail($sformatf("read right after a write returned %08h", data));
+    shadow[port_reg(0, REG_L0S) >> 2] = 32'h22;
+    shadow[port_reg(3, REG_LTRTH) >> 2] = 32'hABC;
+    apply_shadow();
+    unsettle();
+    check_all_registers("consecutive writes");
+
+    // back to reset values, then traffic and the counters
+    for (int address = 0; address < 'h200; address += 4)
+      if (reg_kind(12'(address)) == REG_CONTROL)
+        reg_write(12'(address), reg_reset(12'(address)));
+    shadow_reset();
+    for (int p = 0; p < 4; p++)
+      reg_write(port_reg(p, REG_L0S), 32'd20 + 10 * p);
+    wait_settled();
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < 5 + p; k++)
+          send_random(p);
+      drain("counter traffic");
+      wait_cycles(60 + 10 * round);
+      request_l1(round);
+      wait_cycles(30);
+      if (in_l1(round))
+        send(round, K_MRD, 0);
+      drain("counter traffic");
+    end
+
+    // counters in mid-traffic
+    for (int p = 0; p < 4; p++) begin
+      ready_percent[p] = 60 + 10 * p;
+      gap_percent[p] = 20;
+      for (int k = 0; k < 150; k++)
+        send_random(p);
+    end
+    wait_cycles(2100);
+    check_counters_live();
+    for (int p = 0; p < 4; p++) begin
+      ready_percent[p] = 100;
+      gap_percent[p] = 0;
+    end
+    drain("counters in mid-traffic", 20000);
+
+    // counters only move forward during traffic
+    for (int p = 0; p < 4; p++) begin
+      previous[p] = 0;
+      for (int k = 0; k < 20; k++)
+        send_random(p);
+    end
+    for (int k = 0; k < 12; k++) begin
+      int p;
+      p = k % 4;
+      ahb.read(port_reg(p, REG_TLPCNT), data);
+      if (data[15:0] < previous[p][15:0] || data[31:16] < previous[p][31:16])
+        fail($sformatf("port %0d TLP counters went back from %08h to %08h", p, previous[p], data));
+      previous[p] = data;
+    end
+    drain("counter traffic");
+    wait_cycles(200);
+    #(2100ns);
+    check_counters(zero, zero, zero, zero, zero);
+    check_status("idle");
+
+    // status with every port in L1 and one with traffic waiting
+    all_to_l1("status");
+    ready_percent[2] = 0;
+    wait_cycles(60);
+    #(2100ns);
+    check_status("in L1");
+    send(2, K_MRD, 0);
+    wait_cycles(300);
+    #(2100ns);
+    check_status("held in egress");
+    ready_percent[2] = 100;
+    drain("status");
+    for (int p = 0; p < 4; p++)
+      if (in_l1(p))
+        send(p, K_CPL, 0);
+    drain("status");
+    print_counts();
+  endtask
+
+  // ==========================================================================
+  // core_reset: core domain reset alone in mid-traffic
+  // ==========================================================================
+
+  task automatic core_reset_round(input int round, input int l1_ports [4], input int traffic_ports [4]);
+    int tlp_in_base [4];
+    int tlp_out_base [4];
+    int accept_base [4];
+    int reject_base [4];
+    int l0s_base [4];
+
+    // ports in L1, others busy or idle
+    for (int p = 0; p < 4; p++)
+      if (traffic_ports[p]) begin
+        partner_window(p, 6, 40, 3);
+        retrain(p);
+      end
+    for (int p = 0; p < 4; p++)
+      if (l1_ports[p]) begin
+        request_l1(p);
+        wait_cycles(3);
+      end
+    for (int p = 0; p < 4; p++)
+      if (l1_ports[p])
+        wait_l1(p, "before core reset");
+    for (int p = 0; p < 4; p++)
+      if (traffic_ports[p]) begin
+        ready_percent[p] = 70;
+        for (int k = 0; k < 50; k++)
+          send_random(p);
+      end
+    wait_cycles(120 + 37 * round);
+
+    // reset with TLPs queued and credits partly used
+    @(negedge core_clk);
+    #(period_ns / 4.0);
+    core_rst_n = 0;
+    wait_cycles(6);
+    for (int p = 0; p < 4; p++) begin
+      tlp_in_base[p] = tlp_in[p];
+      tlp_out_base[p] = tlp_out[p];
+      accept_base[p] = l1_accepts[p];
+      reject_base[p] = l1_rejects[p];
+      l0s_base[p] = l0s_entries[p];
+    end
+    reg_check(REG_ID, ID_VALUE);
+    wait_cycles(4);
+
+    // TLPs waiting for the first cycle of sw_tlp_ready
+    for (int p = 0; p < 4; p++) begin
+      partner_defaults(p);
+      for (int k = 0; k < 6; k++)
+        send_random(p);
+    end
+    unsettle();
+    #(period_ns / 4.0);
+    core_rst_n = 1;
+    wait_cycles(12);
+    for (int p = 0; p < 4; p++)
+      if (tlp_in[p] == tlp_in_base[p])
+        fail($sformatf("port %0d took no TLP right after the core reset", p));
+    drain($sformatf("core reset round %0d", round), 6000);
+    wait_links("after core reset");
+    all_awake("after core reset");
+
+    // counters restarted, registers kept (R10)
+    wait_settled();
+    wait_cycles(300);
+    #(2100ns);
+    check_counters(tlp_in_base, tlp_out_base, accept_base, reject_base, l0s_base);
+    for (int address = 0; address < 'h200; address += 4)
+      if (reg_kind(12'(address)) == REG_CONTROL)
+        reg_check(12'(address), shadow[address >> 2]);
+  endtask
+
+  task automatic test_core_reset();
+    int l1_ports [4];
+    int traffic_ports [4];
+
+    bring_up();
+    for (int p = 0; p < 4; p++) begin
+      reg_write(port_reg(p, REG_PCTRL), 32'h7);
+      reg_write(port_reg(p, REG_L0S), 32'd30 + p);
+    end
+    reg_write(port_reg(2, REG_LTRTH), {19'd0, 3'd2, 10'd50});
+    wait_settled();
+
+    // L0 with traffic, L0s, and a pair in L1.2
+    l1_ports = '{0, 0, 1, 1};
+    traffic_ports = '{1, 0, 0, 0};
+    core_reset_round(0, l1_ports, traffic_ports);
+
+    // a programmed threshold and L12_EN govern after the reset (R10)
+    request_l1(2);
+    request_l1(3);
+    wait_l1(2, "L1.2 after core reset");
+    wait_l1(3, "L1.2 after core reset");
+    wait_cycles(30);
+    expect_allow(1, 1, "L12_EN after core reset");
+    set_ltr(2, 1, 50, 2);
+    wait_cycles(30);
+    expect_allow(1, 0, "LTRTH after core reset");
+    set_ltr(2, 0, 0, 0);
+    send(2, K_MRD, 0);
+    send(3, K_MRD, 0);
+    drain("after L1.2 check");
+    wake_all("after L1.2 check");
+
+    // L1 without L1.2, L0s and busy L0
+    l1_ports = '{0, 1, 0, 0};
+    traffic_ports = '{1, 0, 0, 1};
+    core_reset_round(1, l1_ports, traffic_ports);
+
+    // the same, with a short reset in the middle of the first configuration transfer
+    pulse_core_reset(6);
+    wait_cycles(40);
+    pulse_core_reset(5);
+    wait_links("short resets");
+    wait_settled();
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 10; k++)
+        send_random(p);
+    drain("short resets");
+    wait_cycles(300);
+    for (int p = 0; p < 4; p++)
+      if (dl_l0s_req[p] !== 1'b1)
+        fail($sformatf("port %0d: programmed L0S_IDLE not run after short core resets", p));
+  endtask
+
+  // ==========================================================================
+  // fabric_reset: fabric domain reset alone in mid-traffic
+  // ==========================================================================
+
+  task automatic test_fabric_reset();
+    logic [31:0] data;
+    bit          error_response;
+
+    bring_up();
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(port_reg(0, REG_PCTRL), 32'h2);
+    reg_write(port_reg(1, REG_L0S), 32'd20);
+    reg_write(port_reg(3, REG_LTRTH), 32'h1FFF);
+    wait_settled();
+
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        ready_percent[p] = 80;
+        for (int k = 0; k < 40; k++)
+          send_random(p);
+      end
+      wait_cycles(200);
+
+      // reset, with a read waiting for the first cycle of hreadyout
+      @(negedge fabric_clk);
+      fabric_rst_n = 0;
+      unsettle();
+      fork
+        begin
+          repeat (5) @(negedge fabric_clk);
+          #1.0;
+          fabric_rst_n = 1;
+        end
+        begin
+          @(posedge fabric_clk);
+          ahb.transfer(port_reg(0, REG_PCTRL), 1'b0, 3'd2, 32'h0, data, error_response);
+        end
+      join
+      if (data !== 32'h3 || error_response)
+        fail($sformatf("first read after fabric reset returned %08h", data));
+      shadow_reset();
+      unsettle();
+      if (round == 0) begin
+        reg_write(port_reg(2, REG_L0S), 32'd25);
+        @(negedge fabric_clk);
+        fabric_rst_n = 0;
+        repeat (3) @(negedge fabric_clk);
+        fabric_rst_n = 1;
+        shadow_reset();
+        unsettle();
+      end
+      check_all_registers("after fabric reset");
+      drain($sformatf("fabric reset round %0d", round), 8000);
+      for (int p = 0; p < 4; p++)
+        ready_percent[p] = 100;
+      wait_settled();
+      wait_cycles(400);
+      #(2100ns);
+      check_status("after fabric reset");
+      for (int p = 0; p < 4; p++)
+        reg_check(port_reg(p, REG_TLPCNT), {16'(tlp_out[p]), 16'(tlp_in[p])});
+      reg_write(REG_CTRL, 32'h0);
+      reg_write(port_reg(0, REG_PCTRL), 32'h2);
+      wait_settled();
+    end
+  endtask
+
+  // ==========================================================================
+  // link_down: link lost and retrained in mid-traffic
+  // ==========================================================================
+
+  task automatic test_link_down();
+    bring_up();
+    for (int round = 0; round < 4; round++) begin
+      int port;
+      int waited;
+      port = round;
+
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < 40 + 9 * round; k++)
+          send_random(p);
+      wait_cycles(150 + 50 * round);
+
+      // partner stops granting; drop the link once egress is quiet
+      credit_freeze[port] = 6'h3F;
+      waited = 0;
+      while (dl_tlp_valid[port] === 1'b1 || waited < 20) begin
+        waited = (dl_tlp_valid[port] === 1'b1) ? 0 : waited + 1;
+        wait_cycles(1);
+      end
+      link_enable[port] = 0;
+      for (int k = 0; k < 20; k++)
+        send_random(port);
+      wait_cycles(100);
+
+      // retrain with small windows that open slowly
+      for (int t = 0; t < 6; t++) begin
+        credit_start[port][t] = (t % 2 == 0) ? 2 : 9;
+        credit_window[port][t] = (t % 2 == 0) ? 3 : 40;
+        credit_step[port][t] = 4;
+      end
+      credit_freeze[port] = 0;
+      credit_infinite[port] = (round == 3) ? 6'b100010 : 6'b000000;
+      link_enable[port] = 1;
+      drain($sformatf("link down on port %0d", port), 20000);
+      partner_defaults(port);
+    end
+
+    // link lost while every port is asleep
+    all_to_l1("link down in L1");
+    link_enable[1] = 0;
+    wait_cycles(30);
+    send(1, K_MWR, 3);
+    send(0, K_MRD, 0);
+    wait_cycles(30);
+    link_enable[1] = 1;
+    drain("link down in L1");
+    wake_all("link down in L1");
+  endtask
+
+  // ==========================================================================
+  // random: mixed traffic, back-pressure, credits and L1 requests
+  // ==========================================================================
+
+  task automatic test_random();
+    bring_up();
+    for (int p = 0; p < 4; p++)
+      reg_write(port_reg(p, REG_L0S), 32'(urand(60)));
+    reg_write(port_reg(0, REG_PCTRL), 32'h7);
+    reg_write(port_reg(1, REG_PCTRL), 32'h7);
+    wait_settled();
+    for (int round = 0; round < 24; round++) begin
+      for (int p = 0; p < 4; p++)
+        partner_window(p, 1 + urand(30), 32 + urand(200), urand(4));
+      retrain_all();
+      for (int p = 0; p < 4; p++) begin
+        ready_percent[p] = 40 + urand(61);
+        gap_percent[p] = urand(30);
+        l1_entry_delay[p] = urand(10);
+        l1_exit_delay[p] = urand(20);
+        for (int k = urand(30); k >= 0; k--)
+          send_random(p);
+      end
+      for (int k = 0; k < 20; k++) begin
+        wait_cycles(10 + urand(40));
+        if (urand(3) == 0)
+          request_l1(urand(4));
+        if (urand(8) == 0)
+          set_ltr(urand(4), 1'(urand(2)), urand(1024), urand(6));
+      end
+      drain($sformatf("random round %0d", round), 20000);
+      wake_all("random");
+    end
+    print_counts();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    for (int p = 0; p < 4; p++)
+      partner_defaults(p);
+    shadow_reset();
+    wait_cycles(1);
+    case (test_name)
+      "workload":     test_workload();
+      "ordering":     test_ordering();
+      "credits":      test_credits();
+      "power":        test_power();
+      "pair":         test_pair();
+      "registers":    test_registers();
+      "core_reset":   test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "link_down":    test_link_down();
+      "random":       test_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
