@@ -124,6 +124,10 @@ set_output_delay {*}$core -min 0   $core_scan_out
 if {$mode eq "flow"} {
     set_input_delay {*}$core -max 500 [get_ports scan_en]
     set_input_delay {*}$core -min 0   [get_ports scan_en]
+    # scan_en moves only between shift and capture at the 10 ns test clock,
+    # so the flow bounds its paths by that period, into both domains.
+    # Sign-off holds it by case analysis in both modes.
+    set_max_delay 10000 -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

@@ -29,7 +29,15 @@ if {$design eq "lpm_top"} {
 
 read_corner_liberty ss $extra_liberty
 read_db $out/3_pdn.odb
+
+# A constraint that matches nothing stops the flow
+sta::redirect_string_begin
 read_sdc $sdc
+set sdc_messages [sta::redirect_string_end]
+puts -nonewline $sdc_messages
+if {[regexp {not found} $sdc_messages]} {
+    utl::error FLW 80 "$sdc names objects that do not exist"
+}
 set_kit_parasitics
 set_dont_use $dont_use_cells
 
@@ -102,6 +110,15 @@ estimate_parasitics -placement
 set global_utilization [utilization]
 utl::report [format "utilization after global placement %.2f%%" $global_utilization]
 write_db $out/4_1_global_place.odb
+
+# An unconstrained endpoint, a loop or an unclocked register stops the flow
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set setup_messages [sta::redirect_string_end]
+if {[string trim $setup_messages] ne ""} {
+    puts $setup_messages
+    utl::error FLW 81 "check_setup is not clean after global placement"
+}
 
 # ----------------------------------------------------------------------------
 # Scan stitch

@@ -578,7 +578,7 @@ proc check_top {} {
             set ok [expr {[$box xMax] == [$die xMax] && $layer eq "M4"}]
         } elseif {[regexp {^sw[0-3]_} $name] || $name eq "core_clk"} {
             set ok [expr {[$box yMin] == [$die yMin] && ($layer eq "M5" || $layer eq "M7")
-                && [$box xMin] >= [$box1 xMax] && [$box xMax] <= [[dict get $copies 3] getBBox] xMin]}]
+                && [$box xMin] >= [$box1 xMax] && [$box xMax] <= [[[dict get $copies 3] getBBox] xMin]}]
         } else {
             set ok [expr {[$box yMax] == [$die yMax] && ($layer eq "M5" || $layer eq "M7")
                 && [$box xMin] >= [$box0 xMax] && [$box xMax] <= [$box2 xMin]}]

@@ -37,15 +37,16 @@ signoff_step() {
 signoff_step top_function  signoff/lpm_top.toml  --only lock,design,bench,mutants
 signoff_step port_function signoff/lpm_port.toml --only lock,design,bench
 
-# Partition flow through placement
+# Flow through placement, partition then top
 step port_place make port-place THREADS=4
+step top_place make top-place THREADS=4
 
 # Early sign-off of each level
 signoff_step port_early signoff/lpm_port.toml --early build/lpm_port/4_place.odb
-signoff_step top_early  signoff/lpm_top.toml  --early build/lpm_top/1_synth.v
+signoff_step top_early  signoff/lpm_top.toml  --early build/lpm_top/4_place.odb
 
-# Floorplan and scan targets, and the check's own negative case
-step port_floorplan_check openroad -exit -no_init scripts/check_floorplan.tcl
+# Floorplan and scan targets of both placed levels
+step floorplan_check openroad -exit -no_init scripts/check_floorplan.tcl
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
