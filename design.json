@@ -54,14 +54,29 @@
   "bench": {
     "top": "lpm_tb",
     "files": [
+      "tb/lpm_ref_model.sv",
+      "tb/lpm_port_agent.sv",
+      "tb/lpm_spine_monitor.sv",
+      "tb/lpm_ahb_master.sv",
       "tb/lpm_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=ordering",
+      "+test=credits",
+      "+test=power",
+      "+test=pair",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=link_down",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/lpm_ref_model.sv",

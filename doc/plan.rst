@@ -212,6 +212,30 @@ Every partition output comes straight from a flop, and every input from the
 spine is registered before any logic. Each spine-to-partition path therefore
 has a flop at each end, and its budget is split between the two levels.
 
+A spine register beside the partition's edge launches every spine-side input
+through at most 100 um of wire. At SS that is a clock-to-Q of 56 ps, a buffer
+driving 100 um of 57 ps, about 19 ps of wire RC and about 17 ps of clock-path
+variation (5% of 165 ps on each side), 150 ps in all. The minimum is the FF
+clock-to-Q of about 33 ps less the same 17 ps. A spine-side output is
+captured by a spine register beside the edge, so it may take 150 ps outside
+the partition (wire, a repeater, setup and variation), and its minimum is the
+spine register's hold of about 9 ps plus 17 ps of variation, taken as
+-25 ps. The ``dl_`` ports carry the top's 400 ps plus the top's port buffer
+(38 ps at SS) and the 5 um channel. The two copies of a pair share one cycle
+across their channel, so each side of a ``pair_`` path gets 510 ps. The
+budgets are given in the table below and stand in the partition's sign-off
+configuration.
+
+=================================== ============== ============== ==========
+Ports                               Input (ps)     Output (ps)    Load (fF)
+                                    min, max       min, max
+=================================== ============== ============== ==========
+sw\_, pm\_, cfg\_, stat\_, scan,    15, 150        -25, 150       20
+core_rst_n, test_mode
+dl\_                                0, 440         0, 440         5
+pair\_                              15, 510        -25, 510       5
+=================================== ============== ============== ==========
+
 6 Floorplan
 ===========
 
@@ -225,6 +249,12 @@ over core area. The outline is sized from the scan netlist so that
 utilization after global placement is 56%, and the routed figure is reported
 beside it. The height is a multiple of 4.32 um (16 rows) and the width a
 multiple of 0.432 um (8 sites).
+
+The macro row fixes the width: eight macros of 8.36 um and four pin channels
+of about 14.9 um. The scan netlist at ``ORDER_ENTRIES`` = 32 has 3,666 um2 of
+cells and 2,060 um2 of macros, so with the taps the core is 126.576 x
+81.540 um and the outline 126.576 x 82.080 um (19 steps of 4.32 um, 293 of
+0.432 um). Utilization after global placement is 55.99% (runs/, run 5).
 
 6.2 Macro row and pin channels
 ------------------------------
@@ -255,8 +285,9 @@ across a plain channel of 5 um, within the 10 um limit. The spine width is set
 by its south pin field: 564 ``sw<n>_`` signals (133 inputs and 8 outputs a
 port), half on M5 and half on M7 at two pitches each (96 and 128 nm), need
 about 36 um. The register stages beside each partition and the room for the
-H-tree trunk set the rest, about 60 um in all. The die is
-therefore about 316 x 195 um. Register stages in the spine stand at its south
+H-tree trunk set the rest, 60.024 um in all. With the measured partition the
+die is 323.244 x 171.450 um: two partitions and a 5 um pair channel high, and
+two partitions, the spine and two 5 um port-buffer channels wide. Register stages in the spine stand at its south
 edge (``sw<n>_`` capture) and beside each partition's spine-side edge (launch
 into the partition). The register file and the upstream power management
 stand at the north end. The partition pins are on M4 (east and west edges) and

@@ -37,6 +37,9 @@ signoff_step() {
 signoff_step top_function  signoff/lpm_top.toml  --only lock,design,bench,mutants
 signoff_step port_function signoff/lpm_port.toml --only lock,design,bench
 
+# Four-state reset check of the RTL
+step xcheck sh scripts/xcheck.sh
+
 # Flow through placement, partition then top
 step port_place make port-place THREADS=4
 step top_place make top-place THREADS=4

@@ -217,6 +217,8 @@ module lpm_port_agent
   int          l0_run = 0;
   longint      last_limit_change = 0;
   bit          idle_reported = 0;
+  int          ready_run = 0;
+  longint      class_started [3];
 
   initial begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -224,6 +226,7 @@ module lpm_port_agent
       tlp_serial[i] = 16'hFFFF;
     end
     for (int c = 0; c < 3; c++) begin
+      class_started[c] = 0;
       hdr_out[c] = 0;
       data_out[c] = 0;
       hdr_returned[c] = 0;
@@ -346,7 +349,9 @@ module lpm_port_agent
       if (reset_high_run == 2)
         release_sample = cycle;
     end
-    reset_window = checks_on && (reset_low_run >= 4 ||
+    // Outputs show the reset state from the third edge after the pin falls:
+    // one edge for the spine's reset register, one for the partition flops.
+    reset_window = checks_on && (reset_low_run >= 3 ||
                    (reset_high_run >= 1 && reset_high_run <= 3 && last_low_run >= 4));
 
     // every queued TLP is discarded
@@ -481,6 +486,9 @@ module lpm_port_agent
       fail($sformatf("more than one header credit in a cycle (%b)", sw_cr_hdr));
     if (!$onehot0(sw_cr_data))
       fail($sformatf("more than one data credit in a cycle (%b)", sw_cr_data));
+    // Rows read ahead into the egress pipeline return their credits before
+    // their beats are presented, so four headers and eight data rows of
+    // lead are allowed.
     for (int c = 0; c < 3; c++) begin
       if (sw_cr_hdr[c]) begin
         hdr_out[c]--;
@@ -601,6 +609,7 @@ module lpm_port_agent
       eg_beat = 0;
       eg_counted_beat = -1;
       eg_first = cycle;
+      class_started[tlp_class[slot]] = cycle;
       tlp_state[slot] = ST_SENDING;
     end
 
@@ -644,24 +653,35 @@ module lpm_port_agent
 
   // The egress must not sit idle while a queue head may go (round robin
   // among eligible heads). Ten idle cycles, and ten since the last credit
-  // grant, leave room for the pick pipeline.
+  // grant, leave room for the pick pipeline. With the stream running and
+  // credits well ahead, a head that has been free to go for twelve cycles
+  // must fill the very next cycle.
   task automatic check_egress_busy();
     bit found [3];
+    bit waited;
+    bit steady;
+
     egress_idle_run = (dl_tlp_valid === 1'b1) ? 0 : egress_idle_run + 1;
     l0_run = (dl_link_up === 1'b1 && dl_pm_state == 3'd0) ? l0_run + 1 : 0;
+    waited = (egress_idle_run >= 10 && cycle >= last_limit_change + 10);
+    steady = (egress_idle_run >= 1 && ready_run >= 8);
+    ready_run = (dl_tlp_ready === 1'b1) ? ready_run + 1 : 0;
     if (!checks_on || reset_window || reset_low_run > 0 || reset_high_run < 40 ||
-        egress_idle_run < 10 || eg_active || l0_run < 10 || no_new_tlp ||
-        cycle < last_limit_change + 10 || cycle < link_rise_sample + 10) begin
-      idle_reported = idle_reported && egress_idle_run >= 10;
+        eg_active || l0_run < 10 || no_new_tlp || cycle < link_rise_sample + 10 ||
+        !(waited || steady)) begin
+      idle_reported = idle_reported && egress_idle_run >= 1;
       return;
     end
+
     for (int c = 0; c < 3; c++)
       found[c] = 0;
     for (int i = order_head; i < order_tail; i++) begin
       int  slot;
       int  class_code;
       bit  eligible;
+      bit  settled;
       int  payload;
+      int  margin;
       slot = order_list[i % SLOTS];
       if (tlp_state[slot] != ST_RECEIVING && tlp_state[slot] != ST_QUEUED)
         continue;
@@ -669,27 +689,35 @@ module lpm_port_agent
       if (found[class_code])
         continue;
       found[class_code] = 1;
-      if (tlp_state[slot] != ST_QUEUED || tlp_complete[slot] > cycle - 10)
+      if (tlp_state[slot] != ST_QUEUED || tlp_complete[slot] > cycle - 12)
         continue;
       eligible = 1;
+      settled = (class_started[class_code] <= cycle - 12) &&
+                (class_started[CLASS_P] <= cycle - 12 ||
+                 (class_code == CLASS_CPL && attr_ro(tlp_dw0[slot])));
       for (int j = order_head; j < i; j++) begin
         int earlier;
         earlier = order_list[j % SLOTS];
-        if ((tlp_state[earlier] == ST_RECEIVING || tlp_state[earlier] == ST_QUEUED) &&
-            tlp_class[earlier] == CLASS_P &&
-            !may_pass(class_code, attr_ro(tlp_dw0[slot]), attr_ido(tlp_dw0[slot]), tlp_id[slot],
-                      CLASS_P, tlp_id[earlier]))
+        if (tlp_class[earlier] != CLASS_P ||
+            may_pass(class_code, attr_ro(tlp_dw0[slot]), attr_ido(tlp_dw0[slot]), tlp_id[slot],
+                     CLASS_P, tlp_id[earlier]))
+          continue;
+        if (tlp_state[earlier] == ST_RECEIVING || tlp_state[earlier] == ST_QUEUED)
           eligible = 0;
       end
       payload = tlp_beats[slot] - 1;
-      if (!infinite_q[2 * class_code] && lim[2 * class_code] - rcv[2 * class_code] < 1)
+      margin = (steady && !waited) ? 16 : 0;
+      if (!infinite_q[2 * class_code] && lim[2 * class_code] - rcv[2 * class_code] < 1 + margin)
         eligible = 0;
       if (payload > 0 && !infinite_q[2 * class_code + 1] &&
-          lim[2 * class_code + 1] - rcv[2 * class_code + 1] < payload)
+          lim[2 * class_code + 1] - rcv[2 * class_code + 1] < payload + margin)
+        eligible = 0;
+      if (!waited && !settled)
         eligible = 0;
       if (eligible && !idle_reported) begin
-        fail($sformatf("egress idle for %0d cycles with TLP %0h (class %0d) eligible",
-                       egress_idle_run, tlp_serial[slot], class_code));
+        fail($sformatf("egress idle for %0d cycles with TLP %0h (class %0d, RO %b, IDO %b, ID %h) free to go",
+                       egress_idle_run, tlp_serial[slot], class_code, attr_ro(tlp_dw0[slot]),
+                       attr_ido(tlp_dw0[slot]), tlp_id[slot]));
         idle_reported = 1;
       end
     end

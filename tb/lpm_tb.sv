@@ -1049,6 +1049,33 @@ module lpm_tb;
     grant_all(FC_PD, 1);
     drain("requests behind blocked writes");
 
+    // ID-based passing against every posted slot
+    for (int round = 0; round < 80; round++) begin
+      int          extra;
+      logic [15:0] write_id;
+      extra = round % 3;
+      write_id = (round % 2 == 0) ? ID_A : ID_C;
+      for (int p = 0; p < 4; p++) begin
+        base[p] = tlp_out[p];
+        grant(p, FC_PH, extra);
+        grant(p, FC_PD, extra);
+        grant(p, FC_NPH, 1);
+        grant(p, FC_CPLH, 1);
+        for (int k = 0; k < extra; k++)
+          send(p, K_MWR, 1, 0, 0, ID_D);
+        send(p, K_MWR, 2, 0, 0, write_id);
+        send(p, (round % 4 < 2) ? K_MRD : K_CPL, 0, 0, 1, ID_B);
+        send(p, (round % 4 < 2) ? K_CPL : K_MRD, 0, 0, 1, write_id);
+      end
+      wait_cycles(40);
+      for (int p = 0; p < 4; p++)
+        expected[p] = base[p] + extra + 1;
+      expect_out(expected, $sformatf("ID-based passing, round %0d", round));
+      grant_all(FC_PH, 1);
+      grant_all(FC_PD, 1);
+      drain($sformatf("ID-based passing, round %0d", round), 300);
+    end
+
     // a write released in the cycle a request or completion arrives (R2)
     for (int offset = -3; offset <= 8; offset++) begin
       for (int p = 0; p < 4; p++) begin
@@ -1084,6 +1111,43 @@ module lpm_tb;
     drain("completion behind a long write");
     for (int p = 0; p < 4; p++)
       gap_percent[p] = 0;
+
+    // each request or completion right behind its own blocked write; the
+    // unblocked writes in front shift the slots so that every entry meets
+    // every posted slot
+    for (int round = 0; round < 130; round++) begin
+      int extra;
+      extra = (5 * round) % 64;
+      for (int p = 0; p < 4; p++) begin
+        grant(p, FC_PH, extra);
+        grant(p, FC_PD, extra);
+        grant(p, FC_NPH, 16);
+        grant(p, FC_CPLH, 16);
+        for (int k = 0; k < extra; k++)
+          send(p, K_MWR, 1, 0, 0, ID_D);
+        for (int k = 0; k < 32; k++) begin
+          send(p, K_MWR, 1, 0, 0, ID_A);
+          send(p, (k % 2 == 0) ? K_MRD : K_CPL, 0, 0, round % 2, ID_A);
+        end
+      end
+      wait_cycles(extra + 70);
+      for (int k = 0; k < 32; k++) begin
+        grant_all(FC_PH, 1);
+        grant_all(FC_PD, 1);
+        wait_cycles(6);
+      end
+      drain($sformatf("interleaved writes, round %0d", round), 400);
+    end
+
+    // requests and completions waiting behind long writes, through every entry
+    for (int p = 0; p < 4; p++)
+      partner_defaults(p);
+    for (int k = 0; k < 72; k++)
+      for (int p = 0; p < 4; p++) begin
+        send(p, K_MWR, 128, 0, 0, ID_A);
+        send(p, (k % 2 == 0) ? K_MRD : K_CPL, 0, 0, 0, ID_B);
+      end
+    drain("behind long writes", 12000);
 
     // each class starved of partner credits in turn under mixed traffic
     for (int p = 0; p < 4; p++)
@@ -1149,6 +1213,33 @@ module lpm_tb;
             send(p, data_kinds[c], 1, 0, 0, ID_B);
         drain($sformatf("one data credit, class %0d, step %0d", c, step), 3000);
       end
+    end
+
+    // tight data windows against back-to-back TLPs with payload (R1)
+    for (int round = 0; round < 8; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        partner_defaults(p);
+        for (int c = 0; c < 3; c++) begin
+          credit_window[p][2 * c + 1] = 2 + urand(7);
+          credit_start[p][2 * c + 1] = credit_window[p][2 * c + 1];
+          credit_step[p][2 * c + 1] = urand(4);
+        end
+      end
+      retrain_all();
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < 24; k++) begin
+          int c;
+          int beats;
+          c = urand(3);
+          beats = 1 + urand(credit_window[p][2 * c + 1]);
+          if (c == 0)
+            send(p, K_MWR, 4 * (beats - 1) + 1 + urand(4), 0, 0, ID_A);
+          else if (c == 1)
+            send(p, K_ATOMIC, (beats > 1) ? 8 : 1 + urand(4), 0, 0, ID_A);
+          else
+            send(p, K_CPLD, 4 * (beats - 1) + 1 + urand(4), 0, 0, ID_A);
+        end
+      drain($sformatf("tight data windows, round %0d", round), 6000);
     end
 
     // mixed classes against a small window that opens slowly
@@ -1546,6 +1637,24 @@ module lpm_tb;
     for (int p = 0; p < 4; p++)
       set_ltr(p, 0, 0, 0);
     wait_cycles(20);
+
+    // random tolerances against random thresholds, every port in L1
+    for (int setting = 0; setting < 3; setting++) begin
+      for (int p = 0; p < 4; p++)
+        reg_write(port_reg(p, REG_LTRTH), {19'd0, 3'(urand(6)), 10'(1 + urand(1022))});
+      wait_settled();
+      all_to_l1("random tolerance");
+      for (int k = 0; k < 40; k++) begin
+        int p;
+        p = urand(4);
+        if (urand(2) == 0)
+          set_ltr(p, 1, int'(cfg_th_value[p]) + urand(3) - 1, int'(cfg_th_scale[p]) + urand(2));
+        else
+          set_ltr(p, 1'(urand(4) != 0), urand(1024), urand(8));
+        wait_cycles(12 + urand(10));
+      end
+      wake_all("random tolerance");
+    end
     if (l12_rises == 0)
       fail("l12_allow never rose");
   endtask
