@@ -94,6 +94,14 @@ next entry's tag-empty bit are used. The pick is then a three-way round robin
 and a pointer mux, and a one-beat TLP can be picked in every cycle without
 sending a TLP beyond the partner's credits.
 
+The ordering rules and this pick pipeline were model-checked before the RTL
+was written, at two posted slots, two non-posted and two completion entries
+and two requester IDs. The models, the decisions they fixed and what they
+leave out are described in the Monocacy-LPM release order models document.
+With R1, R2 and R8 applied no fault was found, and removing any one of them
+gives a counterexample. A head that may go is picked within 4 cycles in the
+model.
+
 A TLP with L payload beats holds the output for L + 1 cycles. The header row
 is read in the pick cycle and the payload rows in the L cycles after it, so
 the next pick comes L + 1 cycles after the last and the output carries one
