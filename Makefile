@@ -35,6 +35,21 @@ test:
 
 model:
 	sh model/run.sh
+	sh model/run.sh --bad
+
+# ----------------------------------------------------------------------------
+# Sign-off views of the kit's SRAMs
+# ----------------------------------------------------------------------------
+
+KIT_VIEWS   := $(BUILD)/kit/fakeregfile_64x64.lib $(BUILD)/kit/fakeregfile_128x64.lib
+
+$(BUILD)/kit/views.stamp: FORCE
+	@$(STAMP) $@ flow/macro_views.py
+
+$(KIT_VIEWS) &: $(BUILD)/kit/views.stamp
+	python3 flow/macro_views.py $(BUILD)/kit
+
+kit-views: $(KIT_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Partition: synthesis to placement
@@ -73,7 +88,7 @@ $(PORT_DIR)/4_place.odb: $(PORT_DIR)/3_pdn.odb $(PORT_DIR)/place.stamp
 $(PORT_DIR)/abstract.stamp: FORCE
 	@$(STAMP) $@ flow/abstract.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
 
-$(PORT_DIR)/lpm_port.lef: $(PORT_DIR)/4_place.odb $(PORT_DIR)/abstract.stamp
+$(PORT_DIR)/lpm_port_early.lef: $(PORT_DIR)/4_place.odb $(PORT_DIR)/abstract.stamp
 	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/abstract.tcl > $(PORT_DIR)/abstract.log 2>&1 \
 	    || { tail -20 $(PORT_DIR)/abstract.log; exit 1; }
 
@@ -81,7 +96,7 @@ port-synth: $(PORT_DIR)/1_synth.v
 port-floorplan: $(PORT_DIR)/2_floorplan.odb
 port-pdn: $(PORT_DIR)/3_pdn.odb
 port-place: $(PORT_DIR)/4_place.odb
-port-abstract: $(PORT_DIR)/lpm_port.lef
+port-abstract: $(PORT_DIR)/lpm_port_early.lef
 
 # ----------------------------------------------------------------------------
 # Partition: clock tree to GDS and views
@@ -121,10 +136,12 @@ $(PORT_DIR)/6_final.gds: $(PORT_DIR)/6_final.odb $(PORT_DIR)/gds.stamp
 $(PORT_DIR)/views.stamp: FORCE
 	@$(STAMP) $@ flow/views.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
 
-# The slow session also writes the routed abstract over the early one
+# The slow session also writes the routed abstract
 $(PORT_DIR)/$(PORT)_%.lib: $(PORT_DIR)/6_final.odb $(PORT_DIR)/views.stamp
 	DESIGN=$(PORT) OUT=$(PORT_DIR) VIEW=$* $(OR_RUN) flow/views.tcl > $(PORT_DIR)/views_$*.log 2>&1 \
 	    || { tail -20 $(PORT_DIR)/views_$*.log; exit 1; }
+
+$(PORT_DIR)/$(PORT).lef: $(PORT_DIR)/$(PORT)_slow.lib
 
 port-cts: $(PORT_DIR)/5_cts.odb
 port-route: $(PORT_DIR)/6_route.odb
@@ -136,6 +153,19 @@ port-views: $(PORT_VIEWS)
 # Top: synthesis to placement, on the partition's abstract
 # ----------------------------------------------------------------------------
 
+# The top is built on the routed partition's views. PORT_VIEWS=early places
+# it on the abstract of the placed partition instead, as the quick check in
+# continuous integration does.
+PORT_VIEWS ?= final
+ifeq ($(PORT_VIEWS),early)
+PORT_LEF    := $(PORT_DIR)/$(PORT)_early.lef
+PORT_LIB    := $(PORT_DIR)/$(PORT)_early_ss.lib
+else
+PORT_LEF    := $(PORT_DIR)/$(PORT).lef
+PORT_LIB    := $(PORT_DIR)/$(PORT)_slow.lib
+endif
+TOP_ENV      = DESIGN=$(TOP) OUT=$(TOP_DIR) PORT_DIR=$(PORT_DIR) PORT_LEF=$(PORT_LEF) PORT_LIB=$(PORT_LIB)
+
 $(TOP_DIR)/synth.stamp: FORCE
 	@STAMP_VARS="$(THREADS)" $(STAMP) $@ $(RTL_TOP) flow/synth.tcl
 
@@ -144,30 +174,69 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.stamp
 	    || { tail -20 $(TOP_DIR)/1_synth.log; exit 1; }
 
 $(TOP_DIR)/floorplan.stamp: FORCE
-	@$(STAMP) $@ flow/floorplan_top.tcl flow/scan_swap.tcl constraints/lpm_top.sdc $(FLOW_COMMON)
+	@STAMP_VARS="$(PORT_VIEWS)" $(STAMP) $@ flow/floorplan_top.tcl flow/scan_swap.tcl constraints/lpm_top.sdc $(FLOW_COMMON)
 
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(PORT_DIR)/lpm_port.lef $(TOP_DIR)/floorplan.stamp
-	DESIGN=$(TOP) OUT=$(TOP_DIR) PORT_DIR=$(PORT_DIR) $(OR_RUN) flow/floorplan_top.tcl > $(TOP_DIR)/2_floorplan.log 2>&1 \
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(PORT_LEF) $(PORT_LIB) $(TOP_DIR)/floorplan.stamp
+	$(TOP_ENV) $(OR_RUN) flow/floorplan_top.tcl > $(TOP_DIR)/2_floorplan.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/2_floorplan.log; exit 1; }
 
 $(TOP_DIR)/pdn.stamp: FORCE
 	@$(STAMP) $@ flow/pdn_top.tcl $(FLOW_COMMON)
 
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/pdn.stamp
-	DESIGN=$(TOP) OUT=$(TOP_DIR) PORT_DIR=$(PORT_DIR) $(OR_RUN) flow/pdn_top.tcl > $(TOP_DIR)/3_pdn.log 2>&1 \
+	$(TOP_ENV) $(OR_RUN) flow/pdn_top.tcl > $(TOP_DIR)/3_pdn.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/3_pdn.log; exit 1; }
 
 $(TOP_DIR)/place.stamp: FORCE
 	@$(STAMP) $@ flow/place.tcl flow/scan_stitch.tcl constraints/lpm_top.sdc $(FLOW_COMMON)
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/place.stamp
-	DESIGN=$(TOP) OUT=$(TOP_DIR) PORT_DIR=$(PORT_DIR) $(OR_RUN) flow/place.tcl > $(TOP_DIR)/4_place.log 2>&1 \
+	$(TOP_ENV) $(OR_RUN) flow/place.tcl > $(TOP_DIR)/4_place.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/4_place.log; exit 1; }
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/3_pdn.odb
 top-place: $(TOP_DIR)/4_place.odb
+
+# ----------------------------------------------------------------------------
+# Top: clock tree to GDS, on the partition's routed views
+# ----------------------------------------------------------------------------
+
+PORT_TIMING := $(PORT_DIR)/$(PORT)_slow.lib $(PORT_DIR)/$(PORT)_fast.lib
+
+$(TOP_DIR)/cts.stamp: FORCE
+	@$(STAMP) $@ flow/cts_top.tcl flow/htree.tcl flow/htree_measure.tcl constraints/lpm_top.sdc $(FLOW_COMMON)
+
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(PORT_TIMING) $(TOP_DIR)/cts.stamp
+	$(TOP_ENV) $(OR_RUN) flow/cts_top.tcl > $(TOP_DIR)/5_cts.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/5_cts.log; exit 1; }
+
+$(TOP_DIR)/route.stamp: FORCE
+	@$(STAMP) $@ flow/route_top.tcl flow/htree_measure.tcl constraints/lpm_top.sdc $(FLOW_COMMON)
+
+$(TOP_DIR)/6_route.odb: $(TOP_DIR)/5_cts.odb $(TOP_DIR)/route.stamp
+	$(TOP_ENV) $(OR_RUN) flow/route_top.tcl > $(TOP_DIR)/6_route.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/6_route.log; exit 1; }
+
+$(TOP_DIR)/finish.stamp: FORCE
+	@$(STAMP) $@ flow/finish_top.tcl flow/htree_measure.tcl constraints/lpm_top.sdc $(FLOW_COMMON)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_route.odb $(TOP_DIR)/finish.stamp
+	$(TOP_ENV) $(OR_RUN) flow/finish_top.tcl > $(TOP_DIR)/6_final.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/6_final.log; exit 1; }
+
+$(TOP_DIR)/gds.stamp: FORCE
+	@$(STAMP) $@ flow/gds_top.py
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(PORT_DIR)/6_final.gds $(TOP_DIR)/gds.stamp
+	$(TOP_ENV) $(KLAYOUT) -zz -r flow/gds_top.py > $(TOP_DIR)/6_gds.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/6_gds.log; exit 1; }
+
+top-cts: $(TOP_DIR)/5_cts.odb
+top-route: $(TOP_DIR)/6_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds
 
 synth: port-synth top-synth
 place: port-place top-place

@@ -22,5 +22,5 @@ set_kit_parasitics
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model $out/${design}_ss.lib
-write_abstract_lef -bloat_occupied_layers $out/$design.lef
+write_timing_model $out/${design}_early_ss.lib
+write_abstract_lef -bloat_occupied_layers $out/${design}_early.lef

@@ -28,6 +28,89 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Pin channels
+# ----------------------------------------------------------------------------
+
+# M2 and M4, the only horizontal layers, are blocked over the macros, so a
+# net can pass from one pin channel to another only below the macro row.
+# Legalization leaves some repair buffers in a channel although they drive
+# pins in another (shared write data of the header and payload banks), and
+# global route then overflows across the macros. Such cells are moved just
+# below the macro row here and legalized again.
+set channels {}
+set row_bottom [[$block getDieArea] yMax]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box xMax]]
+        set row_bottom [expr {min($row_bottom, [$box yMin])}]
+    }
+}
+set macro_boxes [lsort -integer -index 0 $macro_boxes]
+for {set k 1} {$k < [llength $macro_boxes]} {incr k} {
+    set left  [lindex $macro_boxes [expr {$k - 1}] 1]
+    set right [lindex $macro_boxes $k 0]
+    if {$right - $left > 2 * $dbu} {
+        lappend channels [list $left $right]
+    }
+}
+
+proc channel_at {x y} {
+    if {$y < $::row_bottom} {
+        return -1
+    }
+    set index 0
+    foreach channel $::channels {
+        lassign $channel left right
+        if {$x >= $left - $::dbu && $x <= $right + $::dbu} {
+            return $index
+        }
+        incr index
+    }
+    return -1
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set home [channel_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$home < 0} {
+        continue
+    }
+    set crossing 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            lassign [$other getAvgXY] found x y
+            if {!$found} {
+                set other_box [[$other getInst] getBBox]
+                set x [expr {([$other_box xMin] + [$other_box xMax]) / 2}]
+                set y [expr {([$other_box yMin] + [$other_box yMax]) / 2}]
+            }
+            set where [channel_at $x $y]
+            if {$where >= 0 && $where != $home} {
+                set crossing 1
+            }
+        }
+    }
+    if {$crossing} {
+        lassign [$inst getLocation] x y
+        $inst setLocation $x [expr {$row_bottom - [$master getHeight] - round(1.0 * $dbu)}]
+        incr moved
+    }
+}
+utl::report "$moved cells with nets into another pin channel moved below the macro row"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 
@@ -175,7 +258,50 @@ report_clock_skew -hold
 # Setup is judged at SS and hold at FF, both loaded. Hold keeps 10 ps over
 # the SDC because flat timing at the top reads hold inside the partition a
 # few picoseconds worse than here.
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+
+# An SRAM input that shares its net with logic gets a buffer of its own at
+# the pin. Hold repair then pads that private branch, and the SRAM's 50 ps
+# of hold no longer delays the logic on the shared stem (order tags behind
+# u_dat_nc.write_data).
+set sram_buffer_cell BUFx2_ASAP7_75t_R
+set sram_splits 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set macro_box [$macro getBBox]
+    set middle [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        set sinks 0
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                incr sinks
+            }
+        }
+        if {$sinks < 2} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {$pin_x > $middle} {
+            set x [expr {[$macro_box xMax] + round(2.2 * $dbu)}]
+        } else {
+            set x [expr {[$macro_box xMin] - round(2.6 * $dbu)}]
+        }
+        set pin [sta::find_pin "[$macro getName]/[[$iterm getMTerm] getName]"]
+        insert_buffer -buffer_cell $sram_buffer_cell -load_pins [list $pin] \
+            -location [list [expr {$x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+            -buffer_name sram_in_$sram_splits -net_name sram_in_net_$sram_splits
+        incr sram_splits
+    }
+}
+utl::report "$sram_splits shared SRAM inputs split off with a buffer at the pin"
+detailed_placement
+estimate_parasitics -placement
 
 set existing {}
 foreach inst [$block getInsts] {

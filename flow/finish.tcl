@@ -19,9 +19,15 @@ set dbu   [$block getDbUnitsPerMicron]
 # Fill
 # ----------------------------------------------------------------------------
 
-# Every row gap is filled so that the wells are continuous for the DRC deck.
-# Filler cells lie under the dont_use pattern, which filler_placement ignores.
-filler_placement $filler_cells
+# Every gap gets a filler of its neighbours' Vt, because the placer keeps
+# the implant layers of the three flavours apart (DPL-0050).
+set fillers {}
+foreach vt $vt_flavours {
+    foreach cell {FILLERxp5 FILLER} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
 check_placement -verbose
 
 # Repair, tree and filler cells join the supply nets
@@ -35,7 +41,7 @@ global_connect
 
 write_db $out/6_final.odb
 write_def $out/6_final.def
-write_verilog -remove_cells [concat $tap_cell $filler_cells] $out/6_final.v
+write_verilog -remove_cells [concat $tap_cell $fillers] $out/6_final.v
 
 # ----------------------------------------------------------------------------
 # Timing and power at SS and FF
@@ -69,7 +75,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-    if {[$master getName] in $filler_cells} {
+    if {[$master getName] in $fillers} {
         set fill_area [expr {$fill_area + $area}]
         continue
     }

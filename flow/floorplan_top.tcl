@@ -14,8 +14,8 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
 }
-read_lef $port_dir/lpm_port.lef
-read_corner_liberty ss [dict create ss $port_dir/lpm_port_ss.lib]
+read_lef $::env(PORT_LEF)
+read_corner_liberty ss [dict create ss $::env(PORT_LIB)]
 read_verilog $netlist
 link_design $design
 

@@ -19,8 +19,7 @@ set signal_layer $top_signal_layer($design)
 
 set extra_liberty {}
 if {$design eq "lpm_top"} {
-    set port_dir $::env(PORT_DIR)
-    set extra_liberty [dict create ss $port_dir/lpm_port_ss.lib]
+    set extra_liberty [dict create ss $::env(PORT_LIB)]
 }
 
 # ----------------------------------------------------------------------------

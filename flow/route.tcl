@@ -38,10 +38,11 @@ proc timing_figures {} {
 # M1 carries cell pins only. Nothing is routed above M5, which belongs to
 # the top.
 set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M2-M5 0.25
+
+# The M5 supply straps' via stacks narrow M4 beside them, and the nets that
+# pass below the macro row into the outer pin channels overflowed M4 there.
+set_global_routing_layer_adjustment M4 0.15
 
 set congestion_report $out/6_route_congestion.rpt
 file delete -force $congestion_report
@@ -70,10 +71,46 @@ utl::report "after global route: setup ss [lrange $timing_global 0 1], hold ff [
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
+# Extracted slews came out up to a third above the global-route estimate, so
+# the design is repaired to a fifth below the limits. Setup is repaired
+# again after hold, and no pass removes buffers, which would take out the
+# port buffers and hold buffers.
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -verbose
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 10 -verbose
+
+# Hold endpoints that repair_timing leaves (RSZ-0064) sit behind a stem that
+# also feeds a setup-critical path. Each gets a buffer in front of its own
+# pin, as long as the endpoint has setup slack to give.
+set end_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+    set added 0
+    foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 200 \
+            -endpoint_path_count 1 -slack_max 5] {
+        set pin [get_property $path endpoint]
+        set setup_paths [find_timing_paths -path_delay max -corner ss -to $pin]
+        if {[llength $setup_paths] > 0 && [get_property [lindex $setup_paths 0] slack] < 150} {
+            set setup_slack [get_property [lindex $setup_paths 0] slack]
+            utl::warn FLW 53 "hold endpoint [get_full_name $pin] left, setup slack $setup_slack ps"
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [[$iterm getInst] getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name hold_end_$end_buffers -net_name hold_end_net_$end_buffers
+        incr end_buffers
+        incr added
+    }
+    if {$added == 0} {
+        break
+    }
+}
+utl::report "$end_buffers buffers in front of hold endpoints"
+
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion_report
@@ -92,8 +129,6 @@ set global_seconds [expr {[clock seconds] - $start}]
 set drc_report $out/6_route_drc.rpt
 detailed_route \
     -output_drc $drc_report \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M5 \
     -or_seed 7 \
     -droute_end_iter 64 \
     -verbose 1

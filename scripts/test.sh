@@ -42,9 +42,10 @@ step xcheck sh scripts/xcheck.sh
 
 # Flow through placement, partition then top
 step port_place make port-place THREADS=4
-step top_place make top-place THREADS=4
+step top_place make top-place THREADS=4 PORT_VIEWS=early
 
 # Early sign-off of each level
+step kit_views make kit-views
 signoff_step port_early signoff/lpm_port.toml --early build/lpm_port/4_place.odb
 signoff_step top_early  signoff/lpm_top.toml  --early build/lpm_top/4_place.odb
 

@@ -106,13 +106,18 @@ lef  = "build/lpm_port/lpm_port.lef"
 gds  = "build/lpm_port/6_final.gds"
 lib  = { slow = "build/lpm_port/lpm_port_slow.lib", typical = "build/lpm_port/lpm_port_typical.lib", fast = "build/lpm_port/lpm_port_fast.lib" }
 
+# The SRAMs' Liberty is the kit's without its placeholder internal power
+# (flow/macro_views.py), so that their power is the specification's
+# estimate alone, which [power] adds to each instance.
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
+lib   = { typical = "build/kit/fakeregfile_64x64.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
+lib   = { typical = "build/kit/fakeregfile_128x64.lib" }
 
 # ----------------------------------------------------------------------------
 # Crossings
