@@ -9,17 +9,20 @@ Flow runs
 
 Each run that decided something has a record beside this table. Times are
 at the SS corner unless stated. WNS and TNS after placement use ideal clocks
-and placement parasitics. Area is the standard-cell area of the level, with
-no macros.
+and placement parasitics; hold is at FF. DRC is the router's count. Area is
+the standard-cell area of the level, with no macros.
 
-=== ======================= ========= ============ ========= ========== =========== ========== ========= =============================
-No. Level and netlist       Stage     WNS (ps)     TNS (ps)  Hold (ps)  GR overflow DRC        Area um2  Record
-=== ======================= ========= ============ ========= ========== =========== ========== ========= =============================
-1   lpm_port, 64 entries    synthesis                                                         4,816     partition_sizing.rst
-2   lpm_port, 32 entries    synthesis                                                         3,285     partition_sizing.rst
-3   lpm_port, 64 entries    placement -873.6       -1,370,413                                            partition_placement.rst
-4   lpm_port, 32 entries    placement +71.7        0                    7                                partition_placement.rst
-5   lpm_port, 32 entries    placement +71.7        0                    0                     3,666     partition_placement.rst
-6   lpm_top, spine          placement -741.5       -144,503                                              top_placement.rst
-7   lpm_top, spine          placement +99.0        0                                          1,421     top_placement.rst
-=== ======================= ========= ============ ========= ========== =========== ========== ========= =============================
+=== ==================== ========== ======== ========== ========= =========== ======= ======== =======================
+No. Level and netlist    Stage      WNS (ps) TNS (ps)   Hold (ps) GR overflow DRC     Area um2 Record
+=== ==================== ========== ======== ========== ========= =========== ======= ======== =======================
+1   lpm_port, 64 entries synthesis                                                    4,816    partition_sizing.rst
+2   lpm_port, 32 entries synthesis                                                    3,285    partition_sizing.rst
+3   lpm_port, 64 entries placement  -873.6   -1,370,413                                        partition_placement.rst
+4   lpm_port, 32 entries placement  +71.7    0                    7                            partition_placement.rst
+5   lpm_port, 32 entries placement  +71.7    0                    0                   3,666    partition_placement.rst
+6   lpm_top, spine       placement  -741.5   -144,503                                          top_placement.rst
+7   lpm_top, spine       placement  +99.0    0                                        1,421    top_placement.rst
+8   lpm_port, 32 entries clock tree +41.0    0          +9.7                                   partition_route.rst
+9   lpm_port, 32 entries route      -1.8     -3.4       -9.8      0           0                partition_route.rst
+10  lpm_port, 32 entries sign-off   -13.6    -32.6      -7.3      0           not run 4,324    partition_route.rst
+=== ==================== ========== ======== ========== ========= =========== ======= ======== =======================
