@@ -88,7 +88,7 @@ $(PORT_DIR)/4_place.odb: $(PORT_DIR)/3_pdn.odb $(PORT_DIR)/place.stamp
 $(PORT_DIR)/abstract.stamp: FORCE
 	@$(STAMP) $@ flow/abstract.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
 
-$(PORT_DIR)/lpm_port_early.lef: $(PORT_DIR)/4_place.odb $(PORT_DIR)/abstract.stamp
+$(PORT_DIR)/lpm_port_early.lef $(PORT_DIR)/lpm_port_early_ss.lib &: $(PORT_DIR)/4_place.odb $(PORT_DIR)/abstract.stamp
 	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/abstract.tcl > $(PORT_DIR)/abstract.log 2>&1 \
 	    || { tail -20 $(PORT_DIR)/abstract.log; exit 1; }
 
@@ -137,7 +137,7 @@ $(PORT_DIR)/views.stamp: FORCE
 	@$(STAMP) $@ flow/views.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
 
 # The slow session also writes the routed abstract
-$(PORT_DIR)/$(PORT)_%.lib: $(PORT_DIR)/6_final.odb $(PORT_DIR)/views.stamp
+$(PORT_VIEWS): $(PORT_DIR)/$(PORT)_%.lib: $(PORT_DIR)/6_final.odb $(PORT_DIR)/views.stamp
 	DESIGN=$(PORT) OUT=$(PORT_DIR) VIEW=$* $(OR_RUN) flow/views.tcl > $(PORT_DIR)/views_$*.log 2>&1 \
 	    || { tail -20 $(PORT_DIR)/views_$*.log; exit 1; }
 
@@ -153,11 +153,11 @@ port-views: $(PORT_VIEWS)
 # Top: synthesis to placement, on the partition's abstract
 # ----------------------------------------------------------------------------
 
-# The top is built on the routed partition's views. PORT_VIEWS=early places
-# it on the abstract of the placed partition instead, as the quick check in
-# continuous integration does.
-PORT_VIEWS ?= final
-ifeq ($(PORT_VIEWS),early)
+# The top is built on the routed partition's views. PORT_ABSTRACT=early
+# places it on the abstract of the placed partition instead, as the quick
+# check in continuous integration does.
+PORT_ABSTRACT ?= routed
+ifeq ($(PORT_ABSTRACT),early)
 PORT_LEF    := $(PORT_DIR)/$(PORT)_early.lef
 PORT_LIB    := $(PORT_DIR)/$(PORT)_early_ss.lib
 else
@@ -174,7 +174,7 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.stamp
 	    || { tail -20 $(TOP_DIR)/1_synth.log; exit 1; }
 
 $(TOP_DIR)/floorplan.stamp: FORCE
-	@STAMP_VARS="$(PORT_VIEWS)" $(STAMP) $@ flow/floorplan_top.tcl flow/scan_swap.tcl constraints/lpm_top.sdc $(FLOW_COMMON)
+	@STAMP_VARS="$(PORT_ABSTRACT)" $(STAMP) $@ flow/floorplan_top.tcl flow/scan_swap.tcl constraints/lpm_top.sdc $(FLOW_COMMON)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(PORT_LEF) $(PORT_LIB) $(TOP_DIR)/floorplan.stamp
 	$(TOP_ENV) $(OR_RUN) flow/floorplan_top.tcl > $(TOP_DIR)/2_floorplan.log 2>&1 \
@@ -245,3 +245,46 @@ clean:
 	rm -rf $(BUILD)/$(PORT) $(BUILD)/$(TOP)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Sign-off: the command at both levels, then the project's own checks
+# ----------------------------------------------------------------------------
+
+# Every step runs even after one fails. A level counts as passed only on
+# SIGNOFF PASS, because OPEN also exits 0.
+STA         ?= sta
+SIGNOFF_DIR := $(BUILD)/signoff/steps
+CLOCK_ENV    = TOP_NETLIST=$(TOP_DIR)/6_final.v TOP_SPEF=$(TOP_DIR)/6_final.spef PORT_DIR=$(PORT_DIR)
+
+signoff: port-gds port-views top-gds kit-views
+	@mkdir -p $(SIGNOFF_DIR); \
+	: > $(SIGNOFF_DIR)/steps.txt; \
+	step() { \
+	    name=$$1; shift; \
+	    echo "==== $$name: $$*"; \
+	    if "$$@" 2>&1 | tee $(SIGNOFF_DIR)/$$name.log; test $${PIPESTATUS[0]} -eq 0; then \
+	        result=PASS; \
+	    else \
+	        result=FAIL; \
+	    fi; \
+	    case $$name in \
+	        level_*) grep '^SIGNOFF ' $(SIGNOFF_DIR)/$$name.log | tail -1 | grep -q '^SIGNOFF PASS' || result=FAIL ;; \
+	    esac; \
+	    printf '%-16s %s\n' $$name $$result >> $(SIGNOFF_DIR)/steps.txt; \
+	}; \
+	step level_port     signoff run signoff/$(PORT).toml; \
+	step level_top      signoff run signoff/$(TOP).toml; \
+	step xcheck         sh scripts/xcheck.sh; \
+	step scan_port      sh scripts/scan_shift.sh $(PORT); \
+	step scan_top       sh scripts/scan_shift.sh $(TOP); \
+	step flat_timing    sh scripts/flat_timing.sh; \
+	step slvt_share     tclsh scripts/slvt_share.tcl; \
+	step floorplan      $(OR_RUN) scripts/check_floorplan.tcl; \
+	step clock_ss       env CORNER=ss $(CLOCK_ENV) $(STA) -exit -threads $(THREADS) scripts/clock_figures.tcl; \
+	step clock_ff       env CORNER=ff $(CLOCK_ENV) $(STA) -exit -threads $(THREADS) scripts/clock_figures.tcl; \
+	echo "==== sign-off steps"; \
+	cat $(SIGNOFF_DIR)/steps.txt; \
+	passed=$$(grep -c ' PASS$$' $(SIGNOFF_DIR)/steps.txt); \
+	failed=$$(grep -c ' FAIL$$' $(SIGNOFF_DIR)/steps.txt); \
+	echo "sign-off: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -34,7 +34,7 @@ signoff_step() {
 }
 
 # Function checks on the sources
-signoff_step top_function  signoff/lpm_top.toml  --only lock,design,bench,mutants
+signoff_step top_function  signoff/lpm_top.toml  --only lock,design,bench,mutants,coverage
 signoff_step port_function signoff/lpm_port.toml --only lock,design,bench
 
 # Four-state reset check of the RTL
@@ -42,7 +42,7 @@ step xcheck sh scripts/xcheck.sh
 
 # Flow through placement, partition then top
 step port_place make port-place THREADS=4
-step top_place make top-place THREADS=4 PORT_VIEWS=early
+step top_place make top-place THREADS=4 PORT_ABSTRACT=early
 
 # Early sign-off of each level
 step kit_views make kit-views
