@@ -25,4 +25,6 @@ No. Level and netlist    Stage      WNS (ps) TNS (ps)   Hold (ps) GR overflow DR
 8   lpm_port, 32 entries clock tree +41.0    0          +9.7                                   partition_route.rst
 9   lpm_port, 32 entries route      -1.8     -3.4       -9.8      0           0                partition_route.rst
 10  lpm_port, 32 entries sign-off   -13.6    -32.6      -7.3      0           not run 4,324    partition_route.rst
+11  lpm_top, spine       clock tree +35.3    0          +10.0                         2,062    top_clock_route.rst
+12  lpm_top, spine       route      +62.3    0          +5.1      0           0                top_clock_route.rst
 === ==================== ========== ======== ========== ========= =========== ======= ======== =======================
