@@ -80,6 +80,7 @@ while {$error > 0} {
     set stage [llength $delay_stages]
     set driver [$spine_net getFirstOutput]
     set inst [odb::dbInst_create $block $delay_master htree_spine_delay_$stage]
+    connect_supply $inst
     set net  [clock_net core_clk_spine_delay_$stage]
     $driver disconnect
     $driver connect $net

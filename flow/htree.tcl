@@ -123,6 +123,15 @@ proc row_at {y} {
     utl::error FLW 103 "no row at y [expr {$y / double($::dbu)}] um"
 }
 
+# Tree buffers are dont_touch, which global_connect passes over, so their
+# supply pins are joined here.
+proc connect_supply {inst} {
+    set block [ord::get_db_block]
+    foreach net_name {VDD VSS} {
+        [$inst findITerm $net_name] connect [$block findNet $net_name]
+    }
+}
+
 # A buffer is centred on x in the row that holds y. The west buffers are
 # mirrored, so that each branch has the same pin order as its twin.
 proc place_htree_buffer {name x y mirrored} {
@@ -137,6 +146,7 @@ proc place_htree_buffer {name x y mirrored} {
         set orient [dict get {R0 MY MX R180} $orient]
     }
     set inst [odb::dbInst_create $block $master $name]
+    connect_supply $inst
     $inst setOrient $orient
     $inst setLocation $left [[$row getBBox] yMin]
     $inst setPlacementStatus FIRM

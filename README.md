@@ -13,7 +13,7 @@ register file.
 The design is not signed off. Open items stand in `signoff/pending` and
 `tb/pending`.
 
-![Placed top](runs/pictures/lpm_top_place.png)
+![Routed top: four partitions around the spine](runs/pictures/lpm_top_routed.png)
 
 ## Targets and results
 
@@ -24,8 +24,8 @@ Figures that rest on the SRAMs' typical-only view are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup WNS >= 0 | partition +71.7 ps, top +99.0 ps after placement | runs 5, 7 |
-| Hold at FF | >= 0 | partition +9.7 ps after its clock tree and repair | partition clock tree |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup WNS >= 0 | partition -13.6 ps, top +62.3 ps routed (partition by its views) | runs 10, 12 |
+| Hold at FF | >= 0 | partition -7.3 ps, top +5.1 ps (partition by its views) | runs 10, 12 |
 | Sustained egress per port | >= 126 Gb/s | 127.89 Gb/s | bench, test=workload |
 | Wake: TLP to exit request | <= 6 cycles | 2 | bench, test=power |
 | Port exit to upstream exit request | <= 5 cycles | 3 | bench, test=power |
@@ -33,10 +33,10 @@ Figures that rest on the SRAMs' typical-only view are estimates.
 | Plain channels | <= 10 um | 5.016 um pair, 5.040 and 5.028 um port-buffer | run 7 |
 | SLVT share | <= 32% of cells | 18.2% partition, 13.4% spine (synthesis) | runs 2, 7 |
 | Partition cells at ORDER_ENTRIES = 32 | about 22,000 | 21,857 without buffers and ties | run 2 |
-| Clock tap spread, SS and FF | <= 20 ps | not measured yet | |
-| Clock insertion | <= 595 ps | partition alone 306 ps mean at SS | partition clock tree |
-| Skew across the hierarchy | <= 100 ps | not measured yet | |
-| Hold buffers | < 10% of cell area | partition 5.25% | partition clock tree |
+| Clock tap spread, SS and FF | <= 20 ps | 2.4 ps SS, 1.5 ps FF | run 12 |
+| Clock insertion | <= 595 ps | 462.3 ps SS, 268.0 ps FF | run 12 |
+| Skew across the hierarchy | <= 100 ps | 88.6 ps SS, 49.2 ps FF | run 12 |
+| Hold buffers | < 10% of cell area | top 9.3%, partition 6.0% | runs 10, 12 |
 | Static IR drop | <= 3% per rail (0.5% + 2.5%) | not run yet | |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench |
 
