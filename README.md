@@ -11,34 +11,37 @@ reports power state and latency tolerance upstream and holds the AHB-Lite
 register file.
 
 The design is not signed off. Open items stand in `signoff/pending` and
-`tb/pending`.
+`tb/pending`. The RTL is frozen at commit 7a3fca4, with a partition outline
+of 126.576 x 82.080 um and a die of 323.244 x 171.450 um (`runs/rtl_freeze.rst`);
+a later RTL change needs a reason from a report, a review or a failing test.
 
 ![Routed top: four partitions around the spine](runs/pictures/lpm_top_routed.png)
 
 ## Targets and results
 
-Each figure names the run that gave it; flow runs are recorded in `runs/`
+Each figure names the run and the commit that gave it; flow runs are
+recorded in `runs/`
 (`runs/index.rst`), bench figures come from `signoff run signoff/lpm_top.toml
 --only lock,design,bench,mutants`. Figures after placement use ideal clocks.
 Figures that rest on the SRAMs' typical-only view are estimates.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup WNS >= 0 | partition -13.6 ps, top +62.3 ps routed (partition by its views) | runs 10, 12 |
-| Hold at FF | >= 0 | partition -7.3 ps, top +5.1 ps (partition by its views) | runs 10, 12 |
-| Sustained egress per port | >= 126 Gb/s | 127.89 Gb/s | bench, test=workload |
-| Wake: TLP to exit request | <= 6 cycles | 2 | bench, test=power |
-| Port exit to upstream exit request | <= 5 cycles | 3 | bench, test=power |
-| Partition utilization | 56% | 55.99% after global placement | run 5 |
-| Plain channels | <= 10 um | 5.016 um pair, 5.040 and 5.028 um port-buffer | run 7 |
-| SLVT share | <= 32% of cells | 18.2% partition, 13.4% spine (synthesis) | runs 2, 7 |
-| Partition cells at ORDER_ENTRIES = 32 | about 22,000 | 21,857 without buffers and ties | run 2 |
-| Clock tap spread, SS and FF | <= 20 ps | 2.4 ps SS, 1.5 ps FF | run 12 |
-| Clock insertion | <= 595 ps | 462.3 ps SS, 268.0 ps FF | run 12 |
-| Skew across the hierarchy | <= 100 ps | 88.6 ps SS, 49.2 ps FF | run 12 |
-| Hold buffers | < 10% of cell area | top 9.3%, partition 6.0% | runs 10, 12 |
-| Static IR drop | <= 3% per rail (0.5% + 2.5%) | not run yet | |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench |
+| Target | Specification | Measured | Run | Commit |
+| --- | --- | --- | --- | --- |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup WNS >= 0 | partition -13.6 ps, top +62.3 ps routed (partition by its views) | runs 10, 12 | dff023e, 477b0cf |
+| Hold at FF | >= 0 | partition -7.3 ps, top +5.1 ps (partition by its views) | runs 10, 12 | dff023e, 477b0cf |
+| Sustained egress per port | >= 126 Gb/s | 127.89 Gb/s | bench, test=workload | d568bab |
+| Wake: TLP to exit request | <= 6 cycles | 2 | bench, test=power | d568bab |
+| Port exit to upstream exit request | <= 5 cycles | 3 | bench, test=power | d568bab |
+| Partition utilization | 56% | 55.99% after global placement | run 5 | 7a3fca4 |
+| Plain channels | <= 10 um | 5.016 um pair, 5.040 and 5.028 um port-buffer | run 7 | 3e5fca1 |
+| SLVT share | <= 32% of cells | 18.2% partition, 13.4% spine (synthesis) | runs 2, 7 | 7a3fca4, 3e5fca1 |
+| Partition cells at ORDER_ENTRIES = 32 | about 22,000 | 21,857 without buffers and ties | run 2 | 7a3fca4 |
+| Clock tap spread, SS and FF | <= 20 ps | 2.4 ps SS, 1.5 ps FF | run 12 | 477b0cf |
+| Clock insertion | <= 595 ps | 462.3 ps SS, 268.0 ps FF | run 12 | 477b0cf |
+| Skew across the hierarchy | <= 100 ps | 88.6 ps SS, 49.2 ps FF | run 12 | 477b0cf |
+| Hold buffers | < 10% of cell area | top 9.3%, partition 6.0% | runs 10, 12 | dff023e, 477b0cf |
+| Static IR drop | <= 3% per rail (0.5% + 2.5%) | not run yet |  |  |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench | d568bab |
 
 ## Use
 
