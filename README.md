@@ -10,8 +10,8 @@ four times as two mirrored pairs around a spine that fans out the streams,
 reports power state and latency tolerance upstream and holds the AHB-Lite
 register file.
 
-The design is not signed off. Open items stand in `signoff/pending` and
-`tb/pending`. The RTL is frozen at commit 7a3fca4, with a partition outline
+The design is not signed off. Open items stand in `signoff/pending`, each
+with its figure and cause. The RTL is frozen at commit 7a3fca4, with a partition outline
 of 126.576 x 82.080 um and a die of 323.244 x 171.450 um (`runs/rtl_freeze.rst`);
 a later RTL change needs a reason from a report, a review or a failing test.
 
@@ -40,7 +40,7 @@ Figures that rest on the SRAMs' typical-only view are estimates.
 | Clock insertion | <= 595 ps | 462.3 ps SS, 268.0 ps FF | run 12 | 477b0cf |
 | Skew across the hierarchy | <= 100 ps | 88.6 ps SS, 49.2 ps FF | run 12 | 477b0cf |
 | Hold buffers | < 10% of cell area | top 9.3%, partition 6.0% | runs 10, 12 | dff023e, 477b0cf |
-| Static IR drop | <= 3% per rail (0.5% + 2.5%) | not run yet |  |  |
+| Static IR drop | <= 3% per rail (0.5% + 2.5%) | top 0.641% without the partitions' power (estimate); partition 0.88% with the kit's placeholder SRAM power | runs 10, 13 | dff023e, a7b67e3 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench | d568bab |
 
 ## Use
