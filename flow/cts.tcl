@@ -295,7 +295,7 @@ foreach macro [$block getInsts] {
         set pin [sta::find_pin "[$macro getName]/[[$iterm getMTerm] getName]"]
         insert_buffer -buffer_cell $sram_buffer_cell -load_pins [list $pin] \
             -location [list [expr {$x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-            -buffer_name sram_in_$sram_splits -net_name sram_in_net_$sram_splits
+            -buffer_name sram_in -net_name sram_in_net
         incr sram_splits
     }
 }

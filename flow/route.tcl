@@ -44,6 +44,24 @@ set_global_routing_layer_adjustment M2-M5 0.25
 # pass below the macro row into the outer pin channels overflowed M4 there.
 set_global_routing_layer_adjustment M4 0.15
 
+# The macros end 0.27 um below the die's north edge. Global route used that
+# strip to cross the macro row with core_clk's branch to the SRAM clock
+# buffers, which put 160 um of M4 and M5 ahead of the dat_nc registers and
+# 130 ps of skew. M2 and M4 are closed there for routing and opened again
+# before the database is written.
+set die [$block getDieArea]
+set crossings {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach layer {M2 M4} {
+        lappend crossings [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
+    }
+}
+
 set congestion_report $out/6_route_congestion.rpt
 file delete -force $congestion_report
 set overflow [catch {global_route -congestion_report_file $congestion_report -verbose} message]
@@ -86,9 +104,14 @@ repair_timing -hold -hold_margin 10 -verbose
 set end_buffers 0
 for {set round 0} {$round < 3} {incr round} {
     set added 0
+
+    # A later find_timing_paths frees the paths, so only their pins are kept
+    set pins {}
     foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 200 \
             -endpoint_path_count 1 -slack_max 5] {
-        set pin [get_property $path endpoint]
+        lappend pins [get_property $path endpoint]
+    }
+    foreach pin $pins {
         set setup_paths [find_timing_paths -path_delay max -corner ss -to $pin]
         if {[llength $setup_paths] > 0 && [get_property [lindex $setup_paths 0] slack] < 150} {
             set setup_slack [get_property [lindex $setup_paths 0] slack]
@@ -100,7 +123,7 @@ for {set round 0} {$round < 3} {incr round} {
         set dbu [$block getDbUnitsPerMicron]
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name hold_end_$end_buffers -net_name hold_end_net_$end_buffers
+            -buffer_name hold_end -net_name hold_end_net
         incr end_buffers
         incr added
     }
@@ -142,6 +165,9 @@ if {[file exists $drc_report]} {
         }
     }
     close $file
+}
+foreach obstruction $crossings {
+    odb::dbObstruction_destroy $obstruction
 }
 write_db $out/6_route.odb
 
