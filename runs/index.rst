@@ -28,4 +28,5 @@ No. Level and netlist    Stage      WNS (ps) TNS (ps)   Hold (ps) GR overflow DR
 11  lpm_top, spine       clock tree +35.3    0          +10.0                         2,062    top_clock_route.rst
 12  lpm_top, spine       route      +62.3    0          +5.1      0           0                top_clock_route.rst
 13  lpm_top, spine       sign-off   +61.7    0          +5.2      0           0       1,935    top_signoff_layout.rst
+14  lpm_port, 32 entries route      +1.4     0          +3.1      0           621              partition_closing.rst
 === ==================== ========== ======== ========== ========= =========== ======= ======== =======================
