@@ -11,9 +11,10 @@ reports power state and latency tolerance upstream and holds the AHB-Lite
 register file.
 
 The design is not signed off. Open items stand in `signoff/pending`, each
-with its figure and cause. The RTL is frozen at commit 7a3fca4, with a partition outline
-of 126.576 x 82.080 um and a die of 323.244 x 171.450 um (`runs/rtl_freeze.rst`);
-a later RTL change needs a reason from a report, a review or a failing test.
+with its figure and cause. The RTL is frozen at commit 7a3fca4, with a
+partition outline of 126.576 x 82.080 um and a die of 323.244 x 171.450 um
+(`runs/rtl_freeze.rst`). A later RTL change needs a reason from a report, a
+review or a failing test.
 
 ![Routed top: four partitions around the spine](runs/pictures/lpm_top_routed.png)
 
@@ -49,8 +50,21 @@ The test command, as continuous integration runs it:
 
     make test
 
-Other targets: `make port-place`, `make top-place` (flow stages through
-placement), `make model` (Murphi models of the release ordering).
+Continuous integration runs the bench, mutants and coverage through
+`signoff`, the four-state reset check, both levels through placement (the
+top on the placed partition's abstract), `signoff --early` on both placed
+levels and the floorplan and scan check.
+
+| Target | What it builds or runs |
+|---|---|
+| `make port-place`, `make top-place` | each level through placement |
+| `make port-gds port-views` | the routed partition, its GDS, LEF and a Liberty model per corner |
+| `make top-gds` | the top on the routed partition, with the H-tree, to GDS, netlist and SPEF |
+| `make signoff` | every level from the sources to GDS, then `signoff` on both levels and the project's own checks (scan shift, flat timing, SLVT share, floorplan, clock figures, four-state reset) |
+| `make model` | the Murphi models of the release order and their broken variants |
+
+The build folder is `build/`. Stages are redone when their inputs' content
+changes, and `THREADS` (default 4) pins the tools' thread count.
 
 ## Tools
 
