@@ -129,14 +129,12 @@ source flow/scan_stitch.tcl
 # Port buffers
 # ----------------------------------------------------------------------------
 
-# Every switching port of the partition meets a buffer at its pin, so that
+# Every switching port of each level meets a buffer at its pin, so that
 # the wire across the block is driven and loaded by a known cell. This comes
 # after the stitch, which adds the scan ports' nets, and the estimate is
 # taken again first because the stitch edits nets behind it (EST-0104).
-if {$design eq "lpm_port"} {
-    estimate_parasitics -placement
-    buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-}
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
