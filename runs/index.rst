@@ -29,4 +29,5 @@ No. Level and netlist    Stage      WNS (ps) TNS (ps)   Hold (ps) GR overflow DR
 12  lpm_top, spine       route      +62.3    0          +5.1      0           0                top_clock_route.rst
 13  lpm_top, spine       sign-off   +61.7    0          +5.2      0           0       1,935    top_signoff_layout.rst
 14  lpm_port, 32 entries route      +1.4     0          +3.1      0           621              partition_closing.rst
+15  lpm_top, spine       sign-off   +30.5    0          +5.5      0           0       2,008    top_signoff_layout.rst
 === ==================== ========== ======== ========== ========= =========== ======= ======== =======================

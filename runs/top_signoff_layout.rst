@@ -34,3 +34,31 @@ delay buffers had no supply connection (``dont_touch`` cells are passed over
 by ``global_connect``). The tree script now joins them as it creates them.
 DRC, LVS, the function checks and the equivalence checks were not run on the
 top.
+
+Run 15
+======
+
+Run 15 adds ``buffer_ports`` at the top, as in the partition, and rebuilds
+the top from its floorplan on the partition views of run 10, so that the
+layout is also made with the abstract now in the build folder. ``signoff run
+signoff/lpm_top.toml --only timing,layout`` then gives the results in the
+table below.
+
+=============== ============ ============ ======================================
+Figure          Run 13       Run 15       Note
+=============== ============ ============ ======================================
+Setup WNS, SS   +61.7 ps     +30.5 ps     worst now on the scan outputs' path
+                                          from the southern partitions
+Hold WNS, FF    +5.2 ps      +5.5 ps
+Tap spread      2.4 ps SS    1.2 ps SS,
+                             0.8 ps FF
+Ports without   993          0
+a buffer
+Slew misses     46           59           worst _10802_/Y, 496 ps into 30.7 fF
+at SS
+macros          FAIL         PASS
+ir              0.641%       0.770%       without the partitions' power
+=============== ============ ============ ======================================
+
+Every check of the run passes except electrical, which stays open on the
+slew misses at SS. The misses are not yet traced to their nets' drivers.

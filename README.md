@@ -28,8 +28,8 @@ Figures that rest on the SRAMs' typical-only view are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup WNS >= 0 | partition -13.6 ps, top +62.3 ps routed (partition by its views) | runs 10, 12 | dff023e, 477b0cf |
-| Hold at FF | >= 0 | partition -7.3 ps, top +5.1 ps (partition by its views) | runs 10, 12 | dff023e, 477b0cf |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup WNS >= 0 | partition -13.6 ps, top +30.5 ps routed (partition by its views) | runs 10, 15 | dff023e, c3b8450 |
+| Hold at FF | >= 0 | partition -7.3 ps, top +5.5 ps (partition by its views) | runs 10, 15 | dff023e, c3b8450 |
 | Sustained egress per port | >= 126 Gb/s | 127.89 Gb/s | bench, test=workload | d568bab |
 | Wake: TLP to exit request | <= 6 cycles | 2 | bench, test=power | d568bab |
 | Port exit to upstream exit request | <= 5 cycles | 3 | bench, test=power | d568bab |
@@ -41,7 +41,7 @@ Figures that rest on the SRAMs' typical-only view are estimates.
 | Clock insertion | <= 595 ps | 462.3 ps SS, 268.0 ps FF | run 12 | 477b0cf |
 | Skew across the hierarchy | <= 100 ps | 88.6 ps SS, 49.2 ps FF | run 12 | 477b0cf |
 | Hold buffers | < 10% of cell area | top 9.3%, partition 6.0% | runs 10, 12 | dff023e, 477b0cf |
-| Static IR drop | <= 3% per rail (0.5% + 2.5%) | top 0.641% without the partitions' power (estimate); partition 0.88% with the kit's placeholder SRAM power | runs 10, 13 | dff023e, a7b67e3 |
+| Static IR drop | <= 3% per rail (0.5% + 2.5%) | top 0.770% without the partitions' power (estimate); partition 0.88% with the kit's placeholder SRAM power | runs 10, 15 | dff023e, c3b8450 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench | d568bab |
 
 ## Use
