@@ -4,11 +4,13 @@
 # ============================================================================
 # openroad -exit -no_init scripts/check_floorplan.tcl
 # LEVELS (default "lpm_port lpm_top"), BUILD (default build) and FLOW
-# (default flow) choose what is read.
+# (default flow) choose what is read. ROUTED=1 also reads the routed
+# partition.
 
 set levels     [expr {[info exists ::env(LEVELS)] ? $::env(LEVELS) : "lpm_port lpm_top"}]
 set build_dir  [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set flow_dir   [expr {[info exists ::env(FLOW)] ? $::env(FLOW) : "flow"}]
+set routed     [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) eq "1"}]
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -64,9 +66,14 @@ proc script_setting {file name} {
     return $value
 }
 
+# Fill and decap cells are not counted
 proc utilization {block} {
     set used 0.0
     foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match FILLER* $master] || [string match DECAP* $master]} {
+            continue
+        }
         set box [$inst getBBox]
         set used [expr {$used + double([$box getDX]) * [$box getDY]}]
     }
@@ -268,6 +275,12 @@ proc check_partition {} {
     result [expr {$value >= $::utilization_min && $value <= $::utilization_max}] \
         "lpm_port utilization after global placement" [format "%.2f %%" $value]
     result 1 "lpm_port utilization placed" [format "%.2f %% (reported)" [utilization $block]]
+    if {$::routed} {
+        set final [load_block $::build_dir/lpm_port/6_final.odb]
+        if {$final ne "NULL"} {
+            result 1 "lpm_port utilization routed" [format "%.2f %% (reported)" [utilization $final]]
+        }
+    }
 
     # Outline
     set die [$block getDieArea]
