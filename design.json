@@ -73,6 +73,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=link_down",
+      "+test=long_idle",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

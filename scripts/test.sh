@@ -35,7 +35,7 @@ signoff_step() {
 
 # Function checks on the sources
 signoff_step top_function  signoff/lpm_top.toml  --only lock,design,bench,mutants,coverage
-signoff_step port_function signoff/lpm_port.toml --only lock,design,bench
+signoff_step port_function signoff/lpm_port.toml --only lock,design,bench,mutants
 
 # Four-state reset check of the RTL
 step xcheck sh scripts/xcheck.sh

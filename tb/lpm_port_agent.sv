@@ -178,6 +178,9 @@ module lpm_port_agent
   longint      link_rise_sample = 0;
   longint      link_fall_sample = 0;
   bit          wake_request = 0;
+  bit          script_on = 0;
+  logic [2:0]  script_code = 3'd0;
+  bit          script_ready = 0;
 
   // L1 request and answer
   bit          l1_request_flag = 0;
@@ -293,6 +296,18 @@ module lpm_port_agent
 
   function automatic void partner_wake();
     wake_request = 1;
+  endfunction
+
+  // The test drives dl_pm_state and dl_tlp_ready itself, for transitions
+  // that the partner model never makes, such as L1 straight back to L0.
+  function automatic void script_link(input logic [2:0] code, input bit ready);
+    script_on = 1;
+    script_code = code;
+    script_ready = ready;
+  endfunction
+
+  function automatic void script_end();
+    script_on = 0;
   endfunction
 
   function automatic void grant(input int credit_type, input int amount);
@@ -1055,8 +1070,8 @@ module lpm_port_agent
             (ready_percent >= 100 || random_below(100) < ready_percent);
 
     dl_link_up     <= (lt_state != LT_DOWN);
-    dl_pm_state    <= code;
-    dl_tlp_ready   <= ready;
+    dl_pm_state    <= script_on ? script_code : code;
+    dl_tlp_ready   <= script_on ? script_ready : ready;
     dl_fc_ph       <= lim[FC_PH][7:0];
     dl_fc_pd       <= lim[FC_PD][11:0];
     dl_fc_nph      <= lim[FC_NPH][7:0];

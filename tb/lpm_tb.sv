@@ -636,6 +636,24 @@ module lpm_tb;
     endcase
   endfunction
 
+  function automatic void script_link(input int port, input logic [2:0] code, input bit ready);
+    case (port)
+      0:       g_port[0].agent.script_link(code, ready);
+      1:       g_port[1].agent.script_link(code, ready);
+      2:       g_port[2].agent.script_link(code, ready);
+      default: g_port[3].agent.script_link(code, ready);
+    endcase
+  endfunction
+
+  function automatic void script_end(input int port);
+    case (port)
+      0:       g_port[0].agent.script_end();
+      1:       g_port[1].agent.script_end();
+      2:       g_port[2].agent.script_end();
+      default: g_port[3].agent.script_end();
+    endcase
+  endfunction
+
   function automatic bit in_l1(input int port);
     return dl_link_up[port] && (dl_pm_state[port] >= 3'd2 && dl_pm_state[port] <= 3'd4);
   endfunction
@@ -745,6 +763,21 @@ module lpm_tb;
         return 0;
     return 1;
   endfunction
+
+  task automatic wait_accepted(input string what, input int timeout = 600);
+    int waited;
+    wait_cycles(2);
+    waited = 0;
+    while (pending[0] != 0 || pending[1] != 0 || pending[2] != 0 || pending[3] != 0) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: switch core still holds TLPs after %0d cycles", what, timeout));
+        return;
+      end
+    end
+    wait_cycles(4);
+  endtask
 
   // Every TLP out, then every switch-core credit back
   task automatic drain(input string what, input int timeout = 4000);
@@ -1076,6 +1109,51 @@ module lpm_tb;
       drain($sformatf("ID-based passing, round %0d", round), 300);
     end
 
+    // RO lets a completion pass a stalled write in every posted slot, and
+    // never a request
+    for (int round = 0; round < 66; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        base[p] = tlp_out[p];
+        grant(p, FC_NPH, 1);
+        grant(p, FC_CPLH, 1);
+        grant(p, FC_CPLD, 1);
+        send(p, K_MWR, 1, 0, 0, ID_A);
+        send(p, K_MRD, 0, 1, 0, ID_B);
+        if (round % 2 == 0)
+          send(p, K_CPL, 0, 1, 0, ID_A);
+        else
+          send(p, K_CPLD, 1 + p, 1, 0, ID_A);
+      end
+      wait_cycles(40);
+      for (int p = 0; p < 4; p++)
+        expected[p] = base[p] + 1;
+      expect_out(expected, $sformatf("RO completion passing, round %0d", round));
+      grant_all(FC_PH, 1);
+      grant_all(FC_PD, 1);
+      drain($sformatf("RO completion passing, round %0d", round), 300);
+    end
+
+    // posted payload arriving while every non-posted payload row is taken
+    for (int p = 0; p < 4; p++) begin
+      base[p] = tlp_out[p];
+      for (int k = 0; k < 16; k++)
+        send(p, K_ATOMIC, 8, 0, 0, ID_A);
+    end
+    wait_accepted("non-posted payload rows full");
+    for (int p = 0; p < 4; p++) begin
+      grant(p, FC_PH, 2);
+      grant(p, FC_PD, 36);
+      send(p, K_MWR, 16, 0, 0, ID_B);
+      send(p, K_MWR, 128, 0, 0, ID_C);
+    end
+    wait_cycles(120);
+    for (int p = 0; p < 4; p++)
+      expected[p] = base[p] + 2;
+    expect_out(expected, "writes passing a full non-posted queue");
+    grant_all(FC_NPH, 16);
+    grant_all(FC_NPD, 32);
+    drain("writes passing a full non-posted queue");
+
     // a write released in the cycle a request or completion arrives (R2)
     for (int offset = -3; offset <= 8; offset++) begin
       for (int p = 0; p < 4; p++) begin
@@ -1283,6 +1361,51 @@ module lpm_tb;
         send_random(p);
     end
     drain("random back-pressure", 20000);
+
+    // one-beat TLPs of one class, queued while the link is down, leave at
+    // one a cycle once it is up
+    for (int c = 0; c < 3; c++)
+      full_rate_burst(kinds[c], 16, c);
+  endtask
+
+  task automatic full_rate_burst(input int kind, input int count, input int class_code);
+    int first_beats [4];
+    int started [4];
+    int done;
+
+    for (int p = 0; p < 4; p++) begin
+      partner_defaults(p);
+      link_enable[p] = 0;
+    end
+    wait_cycles(8);
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < count; k++)
+        send(p, kind, 0, 1'(urand(2)), 1'(urand(2)), ID_A);
+    wait_accepted($sformatf("full rate, class %0d", class_code));
+    for (int p = 0; p < 4; p++) begin
+      link_enable[p] = 1;
+      started[p] = -1;
+    end
+
+    done = 0;
+    for (int step = 0; step < 400 && done < 4; step++) begin
+      @(negedge core_clk);
+      for (int p = 0; p < 4; p++) begin
+        if (started[p] < 0 && dl_tlp_valid[p] === 1'b1) begin
+          started[p] = step;
+          first_beats[p] = egress_beats[p];
+        end
+        if (started[p] >= 0 && step == started[p] + count) begin
+          if (egress_beats[p] - first_beats[p] != count)
+            fail($sformatf("full rate, class %0d: port %0d sent %0d beats in %0d cycles", class_code,
+                           p, egress_beats[p] - first_beats[p], count));
+          done++;
+        end
+      end
+    end
+    if (done < 4)
+      fail($sformatf("full rate, class %0d: a port sent nothing after link up", class_code));
+    drain($sformatf("full rate, class %0d", class_code));
   endtask
 
   // ==========================================================================
@@ -1387,6 +1510,32 @@ module lpm_tb;
     wait_cycles(10);
     send(3, K_CPLD, 8);
     drain("second request");
+
+    // an L1 request while an exit is requested, with the LTSSM going from L1
+    // straight to L0 or L0s as the waiting TLP leaves; dl_exit_req is high at
+    // every edge of the window, so the request must be rejected
+    for (int round = 0; round < 2; round++) begin
+      all_awake("request during an exit");
+      wait_cycles(8);
+      for (int p = 0; p < 4; p++)
+        script_link(p, 3'd2, 0);
+      wait_cycles(2);
+      for (int p = 0; p < 4; p++)
+        send(p, K_MRD, 0);
+      wait_cycles(30);
+      for (int p = 0; p < 4; p++)
+        if (dl_exit_req[p] !== 1'b1 || dl_tlp_valid[p] !== 1'b1)
+          fail($sformatf("request during an exit: port %0d not waiting in L1", p));
+      for (int p = 0; p < 4; p++)
+        request_l1(p);
+      wait_cycles(1);
+      for (int p = 0; p < 4; p++)
+        script_link(p, 3'(round), 1);
+      wait_cycles(8);
+      for (int p = 0; p < 4; p++)
+        script_end(p);
+      drain($sformatf("request during an exit, round %0d", round));
+    end
 
     // a TLP at each offset around the request, the accept and L1 entry (R3)
     for (int offset = -5; offset <= 26; offset++) begin
@@ -2137,6 +2286,36 @@ module lpm_tb;
   endtask
 
   // ==========================================================================
+  // long_idle: L0s idle counts up to the largest L0S_IDLE
+  // ==========================================================================
+
+  task automatic test_long_idle();
+    bring_up();
+    reg_write(port_reg(0, REG_L0S), 32'hFFFF);
+    reg_write(port_reg(1, REG_L0S), 32'hFFFE);
+    reg_write(port_reg(2, REG_L0S), 32'h8000);
+    reg_write(port_reg(3, REG_L0S), 32'h0);
+    wait_settled();
+    for (int p = 0; p < 4; p++)
+      send(p, K_MRD, 0);
+    drain("long idle");
+
+    // Idle for more than 65,536 cycles, so that a count that wraps instead of
+    // holding drops the request.
+    wait_cycles(65535 + 300);
+    for (int p = 0; p < 4; p++)
+      if (dl_l0s_req[p] !== 1'b1 || dl_pm_state[p] != 3'd1)
+        fail($sformatf("port %0d not in L0s after a long idle time", p));
+    #(2100ns);
+    for (int p = 0; p < 4; p++) begin
+      reg_check(port_reg(p, REG_L0SCNT), 32'(16'(l0s_entries[p])));
+      send(p, K_CPL, 0);
+    end
+    drain("after the long idle time");
+    print_counts();
+  endtask
+
+  // ==========================================================================
   // random: mixed traffic, back-pressure, credits and L1 requests
   // ==========================================================================
 
@@ -2191,6 +2370,7 @@ module lpm_tb;
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
       "link_down":    test_link_down();
+      "long_idle":    test_long_idle();
       "random":       test_random();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
