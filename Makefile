@@ -5,7 +5,7 @@
 
 SHELL       := /bin/bash
 BUILD       := build
-THREADS     ?= 4
+THREADS     ?= 8
 OPENROAD    ?= openroad
 YOSYS       ?= yosys
 export THREADS
@@ -279,7 +279,7 @@ signoff: port-gds port-views top-gds kit-views
 	step scan_top       sh scripts/scan_shift.sh $(TOP); \
 	step flat_timing    sh scripts/flat_timing.sh; \
 	step slvt_share     tclsh scripts/slvt_share.tcl; \
-	step floorplan      $(OR_RUN) scripts/check_floorplan.tcl; \
+	step floorplan      env ROUTED=1 $(OR_RUN) scripts/check_floorplan.tcl; \
 	step clock_ss       env CORNER=ss $(CLOCK_ENV) $(STA) -exit -threads $(THREADS) scripts/clock_figures.tcl; \
 	step clock_ff       env CORNER=ff $(CLOCK_ENV) $(STA) -exit -threads $(THREADS) scripts/clock_figures.tcl; \
 	echo "==== sign-off steps"; \

@@ -26,20 +26,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # together between the M5 straps, offset from them so the stacked vias from
 # M2 to M5 find room.
 #
-# The M5 pitch is set by the SRAMs. A fakeregfile_64x64 draws 9.6 mA per
-# rail through its 18 M4 rails (0.53 mA each), and a strap feeds a rail
-# through 2 cuts (5.9 ohm) and then along the rail (5.1 ohm/um) to the
-# macro's centre. At a 5.4 um pitch one strap crossed u_hdr_nc.u_high,
-# 1.13 um from its centre: 0.53 mA x (5.9 + 5.7) ohm = 6.2 mV, or 0.88 %
-# of 0.7 V, as measured. At 1.8 um four straps cross every macro, the
-# nearest within 0.9 um of its centre, and the same rail ladder gives
-# 2.4 mV (0.34 %) against the partition's 0.5 %. The offset keeps the
-# straps clear of the pair pins at the middle of the south edge.
+# The M5 pitch is set by the clock buffers in the pin channels. With the
+# SRAMs' power at the specification's estimate, the routed partition of
+# run 10 (5.4 um pitch) dropped 3.65 mV on VDD (0.52 %) and 3.86 mV on VSS
+# (0.55 %) at clkbuf_sram_3, in the pin channel next to the macro row and
+# 3 um along the M2 rail from the nearest strap, against the partition's
+# 0.5 %. At 3.552 um (74 M5 tracks) no cell is more than 1.8 um from a
+# strap. A 1.8 um pitch (run 14) crowded M3 and M4 with via stacks until
+# detailed route did not converge. The 36 straps stand symmetric about the
+# middle of the south edge, with the pair pins in the gap there, and end
+# within 1.1 um of the east and west edges.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M3 -width 0.090 -spacing 0.198 -pitch 10.8 -offset 3.15
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 1.8  -offset 0.45
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 3.552 -offset 1.032
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M2 M5}

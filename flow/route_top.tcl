@@ -77,8 +77,13 @@ foreach inst [$block getInsts] {
     dict set existing [$inst getName] 1
 }
 
+# Repair to the limits on the global-route estimate left 59 pins over the
+# slew limit at SS once extracted (run 15). The worst were x1 inverters in
+# the spine driving 114 um up to a partition pin, 22.3 fF by the estimate and
+# 30.7 fF extracted (496 ps). Long nets are now split, and the rest repaired
+# to 30% below the slew limit.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 30 -cap_margin 10 -max_wire_length 100
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement

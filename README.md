@@ -64,7 +64,8 @@ levels and the floorplan and scan check.
 | `make model` | the Murphi models of the release order and their broken variants |
 
 The build folder is `build/`. Stages are redone when their inputs' content
-changes, and `THREADS` (default 4) pins the tools' thread count.
+changes. `THREADS` (default 8) sets the tools' thread count, and the routed
+runs in `runs/` were made at 8. Continuous integration places at four.
 
 ## Tools
 
