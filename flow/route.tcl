@@ -150,8 +150,8 @@ set global_seconds [expr {[clock seconds] - $start}]
 # ----------------------------------------------------------------------------
 
 # With the 3.552 um grid the router was down to 7 violations by iteration
-# 20, then spent over an hour of stubborn-tile passes on the last two. It
-# stops at 24, and the ECO stage routes the nets of any leftover again.
+# 20, then spent over an hour of stubborn-tile passes on the last two, so
+# it stops at 24.
 set drc_report $out/6_route_drc.rpt
 detailed_route \
     -output_drc $drc_report \
