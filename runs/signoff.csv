@@ -1,0 +1,32 @@
+name,figure,value
+lpm_port,bench_egress_gbps,127.89
+lpm_port,bench_l1_exit_cycles,2
+lpm_port,bench_upstream_exit_cycles,3
+lpm_port,cell_area_um2,4436.02
+lpm_port,core_area_um2,10321
+lpm_port,die_area_um2,10389.4
+lpm_port,excepted_endpoints,0
+lpm_port,exceptions,2
+lpm_port,hold_slack_ns,0.006946
+lpm_port,period_ns,1
+lpm_port,power_mw,27.122
+lpm_port,setup_slack_ns,-0.004596
+lpm_port,synth_cells,24319
+lpm_port,timed_endpoints,22872
+lpm_port,wire_length_um,250274
+lpm_top,bench_egress_gbps,127.89
+lpm_top,bench_l1_exit_cycles,2
+lpm_top,bench_upstream_exit_cycles,3
+lpm_top,cell_area_um2,2080.7
+lpm_top,core_area_um2,54722
+lpm_top,die_area_um2,55420.2
+lpm_top,excepted_endpoints,260
+lpm_top,exceptions,14
+lpm_top,hold_slack_ns,0.00686
+lpm_top,max_delays_ns,1
+lpm_top,period_ns,1
+lpm_top,power_mw,9.77389
+lpm_top,setup_slack_ns,0.02864
+lpm_top,synth_cells,10273
+lpm_top,timed_endpoints,14131
+lpm_top,wire_length_um,160126
