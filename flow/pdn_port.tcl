@@ -23,8 +23,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The M5 straps are the partition's supply pins. The top crosses them with
 # M6, and they cross the macros' M4 rails here. M3 straps tie the M2 rails
-# together between the M5 straps, offset from them so the stacked vias from
-# M2 to M5 find room.
+# together between the M5 straps. Their pitch is three M5 pitches and each
+# pair stands midway between two M5 pairs, 1.4 um clear of the stacked vias
+# from M2 to M5. At a 10.8 um pitch (run 16) the M3 pair near x = 122 um
+# fell onto an M5 pair's via stacks, and the router ended there and 3 um
+# from another stack with M3 spacing violations and two M2 shorts.
 #
 # The M5 pitch is set by the clock buffers in the pin channels. With the
 # SRAMs' power at the specification's estimate, the routed partition of
@@ -39,7 +42,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M3 -width 0.090 -spacing 0.198 -pitch 10.8 -offset 3.15
+add_pdn_stripe -grid core -layer M3 -width 0.090 -spacing 0.198 -pitch 10.656 -offset 2.772
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 3.552 -offset 1.032
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}

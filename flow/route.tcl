@@ -89,13 +89,20 @@ utl::report "after global route: setup ss [lrange $timing_global 0 1], hold ff [
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-# Extracted slews came out up to a third above the global-route estimate, so
-# the design is repaired to a fifth below the limits. Setup is repaired
-# again after hold, and no pass removes buffers, which would take out the
-# port buffers and hold buffers.
+# Extracted slews came out up to a third above the global-route estimate.
+# Repaired to a fifth below the limits, run 16 still had 7 pins over the
+# slew limit at sign-off (worst 372 ps), so the margin is 30%, and nets
+# over 100 um are buffered, as at the top. Setup is repaired again after
+# hold, and no pass removes buffers, which would take out the port buffers
+# and hold buffers.
+#
+# Run 16 read +4.9 ps of setup in the flow and -4.6 ps at sign-off, on
+# dl_tlp_ready into u_egress's queued flags, and flat timing put that path
+# another 14 ps short. Setup is repaired to 20 ps above the limit.
+set setup_margin 20
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+repair_design -slew_margin 30 -cap_margin 10 -max_wire_length 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
 # Hold endpoints that repair_timing leaves (RSZ-0064) sit behind a stem that
@@ -133,7 +140,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 utl::report "$end_buffers buffers in front of hold endpoints"
 
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion_report
