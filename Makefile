@@ -120,7 +120,7 @@ $(PORT_DIR)/6_route.odb: $(PORT_DIR)/5_cts.odb $(PORT_DIR)/route.stamp
 	    || { tail -20 $(PORT_DIR)/6_route.log; exit 1; }
 
 $(PORT_DIR)/finish.stamp: FORCE
-	@$(STAMP) $@ flow/finish.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
+	@$(STAMP) $@ flow/finish.tcl flow/eco_vt.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
 
 $(PORT_DIR)/6_final.odb: $(PORT_DIR)/6_route.odb $(PORT_DIR)/finish.stamp
 	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/finish.tcl > $(PORT_DIR)/6_final.log 2>&1 \
