@@ -119,10 +119,19 @@ $(PORT_DIR)/6_route.odb: $(PORT_DIR)/5_cts.odb $(PORT_DIR)/route.stamp
 	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/route.tcl > $(PORT_DIR)/6_route.log 2>&1 \
 	    || { tail -20 $(PORT_DIR)/6_route.log; exit 1; }
 
-$(PORT_DIR)/finish.stamp: FORCE
-	@$(STAMP) $@ flow/finish.tcl flow/eco_vt.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
+# The ECO chooses threshold-voltage swaps on extracted parasitics and
+# writes them as a script, which the finish stage applies
+$(PORT_DIR)/eco.stamp: FORCE
+	@$(STAMP) $@ flow/eco.tcl flow/eco_vt.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
 
-$(PORT_DIR)/6_final.odb: $(PORT_DIR)/6_route.odb $(PORT_DIR)/finish.stamp
+$(PORT_DIR)/6_eco_swaps.tcl: $(PORT_DIR)/6_route.odb $(PORT_DIR)/eco.stamp
+	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/eco.tcl > $(PORT_DIR)/6_eco.log 2>&1 \
+	    || { tail -20 $(PORT_DIR)/6_eco.log; exit 1; }
+
+$(PORT_DIR)/finish.stamp: FORCE
+	@$(STAMP) $@ flow/finish.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
+
+$(PORT_DIR)/6_final.odb: $(PORT_DIR)/6_route.odb $(PORT_DIR)/6_eco_swaps.tcl $(PORT_DIR)/finish.stamp
 	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/finish.tcl > $(PORT_DIR)/6_final.log 2>&1 \
 	    || { tail -20 $(PORT_DIR)/6_final.log; exit 1; }
 
@@ -145,6 +154,7 @@ $(PORT_DIR)/$(PORT).lef: $(PORT_DIR)/$(PORT)_slow.lib
 
 port-cts: $(PORT_DIR)/5_cts.odb
 port-route: $(PORT_DIR)/6_route.odb
+port-eco: $(PORT_DIR)/6_eco_swaps.tcl
 port-final: $(PORT_DIR)/6_final.odb
 port-gds: $(PORT_DIR)/6_final.gds
 port-views: $(PORT_VIEWS)

@@ -33,6 +33,9 @@ proc eco_vt_pin_hold {cell} {
     return $worst
 }
 
+# Every swap kept, instance name to new master
+set ::eco_vt_swaps [dict create]
+
 # Swaps one cell to SLVT under the hold rule: "swapped", "refused" (taken
 # back for hold) or "skipped" (not a cell that changes flavour).
 proc eco_vt_try {cell hold_floor} {
@@ -60,6 +63,7 @@ proc eco_vt_try {cell hold_floor} {
             $name $old $hold_after $new]
         return refused
     }
+    dict set ::eco_vt_swaps $name $new
     return swapped
 }
 

@@ -16,31 +16,22 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Extraction and setup ECO
+# ECO
 # ----------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-read_sdc $sdc
-set_kit_parasitics
-
-# The kit's extraction rules have one corner, so SS and FF read the same
-# parasitics. A swap of flavour or the fill changes no wire, so this
-# extraction is the final one.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/6_final.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $out/6_final.spef
+# The swaps that flow/eco.tcl chose on extracted parasitics. A flavour swap
+# keeps outline and pins, so no wire changes.
+proc eco_swap {name master_name} {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+        utl::error FLW 72 "ECO swap of $name to $master_name: no such instance or master"
+    }
+    $inst swapMaster $master
+    incr ::eco_swaps
 }
-
-# Run 16 read +4.9 ps of setup here and -4.6 ps at sign-off. Cells on the
-# paths under 20 ps at SS move to SLVT, as long as hold at FF through them
-# stays above 5 ps (or where it was). Run 18 left 3 pins over the slew
-# limit, all on one INVx1 driving 43 um to an output's port buffer, so the
-# driver of each net over the limit moves to SLVT as well.
-source flow/eco_vt.tcl
-set eco_swaps [eco_vt_swap 20 5 4]
-set eco_slew_swaps [eco_vt_slew 5]
+set eco_swaps 0
+source $out/6_eco_swaps.tcl
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -73,6 +64,20 @@ write_verilog -remove_cells [concat $tap_cell $fillers] $out/6_final.v
 # ----------------------------------------------------------------------------
 # Timing and power at SS and FF
 # ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_kit_parasitics
+
+# Extraction drops the router's patches from the database in memory, so it
+# comes after the database and the DEF are written. The kit's extraction
+# rules have one corner, so SS and FF read the same parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/6_final.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $out/6_final.spef
+}
 
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner ff -group_path_count 5 -fields {slew cap fanout} -digits 1
@@ -113,8 +118,7 @@ puts $report "design                               $design"
 puts $report [format "utilization (cells, taps, macros)    %.2f %%" \
     [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts $report "cells (no taps, fill or macros)      $cells"
-puts $report "cells swapped to SLVT for setup      $eco_swaps"
-puts $report "drivers swapped to SLVT for slew     $eco_slew_swaps"
+puts $report "cells swapped to SLVT by the ECO     $eco_swaps"
 puts $report ""
 puts $report "corner   setup wns   setup tns    hold wns    hold tns       power"
 foreach corner {ss ff} {

@@ -2,18 +2,18 @@ name,figure,value
 lpm_port,bench_egress_gbps,127.89
 lpm_port,bench_l1_exit_cycles,2
 lpm_port,bench_upstream_exit_cycles,3
-lpm_port,cell_area_um2,4436.02
+lpm_port,cell_area_um2,4386.99
 lpm_port,core_area_um2,10321
 lpm_port,die_area_um2,10389.4
 lpm_port,excepted_endpoints,0
 lpm_port,exceptions,2
-lpm_port,hold_slack_ns,0.006946
+lpm_port,hold_slack_ns,0.005139
 lpm_port,period_ns,1
-lpm_port,power_mw,27.122
-lpm_port,setup_slack_ns,-0.004596
+lpm_port,power_mw,26.9073
+lpm_port,setup_slack_ns,0.020501
 lpm_port,synth_cells,24319
 lpm_port,timed_endpoints,22872
-lpm_port,wire_length_um,250274
+lpm_port,wire_length_um,244461
 lpm_top,bench_egress_gbps,127.89
 lpm_top,bench_l1_exit_cycles,2
 lpm_top,bench_upstream_exit_cycles,3
