@@ -30,4 +30,9 @@ No. Level and netlist    Stage      WNS (ps) TNS (ps)   Hold (ps) GR overflow DR
 13  lpm_top, spine       sign-off   +61.7    0          +5.2      0           0       1,935    top_signoff_layout.rst
 14  lpm_port, 32 entries route      +1.4     0          +3.1      0           621              partition_closing.rst
 15  lpm_top, spine       sign-off   +30.5    0          +5.5      0           0       2,008    top_signoff_layout.rst
+16  lpm_port, 32 entries sign-off   -4.6     -4.8       +6.9      0           7       4,436    full_pass.rst
+17  lpm_top, spine       sign-off   +28.6    0          +6.9      0           0       2,081    full_pass.rst
+18  lpm_port, 32 entries sign-off   +0.4     0          +5.1      0           0       4,387    full_pass.rst
+19  lpm_port, 32 entries sign-off   +20.5    0          +5.1      0           0       4,387    full_pass.rst
+20  lpm_top, spine       sign-off   +83.5    0          +5.9      0           0       2,083    full_pass.rst
 === ==================== ========== ======== ========== ========= =========== ======= ======== =======================

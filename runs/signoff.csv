@@ -17,16 +17,16 @@ lpm_port,wire_length_um,244461
 lpm_top,bench_egress_gbps,127.89
 lpm_top,bench_l1_exit_cycles,2
 lpm_top,bench_upstream_exit_cycles,3
-lpm_top,cell_area_um2,2080.7
+lpm_top,cell_area_um2,2083.06
 lpm_top,core_area_um2,54722
 lpm_top,die_area_um2,55420.2
 lpm_top,excepted_endpoints,260
 lpm_top,exceptions,14
-lpm_top,hold_slack_ns,0.00686
+lpm_top,hold_slack_ns,0.005895
 lpm_top,max_delays_ns,1
 lpm_top,period_ns,1
-lpm_top,power_mw,9.77389
-lpm_top,setup_slack_ns,0.02864
+lpm_top,power_mw,117.395
+lpm_top,setup_slack_ns,0.083518
 lpm_top,synth_cells,10273
 lpm_top,timed_endpoints,14131
-lpm_top,wire_length_um,160126
+lpm_top,wire_length_um,159922

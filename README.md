@@ -10,8 +10,11 @@ four times as two mirrored pairs around a spine that fans out the streams,
 reports power state and latency tolerance upstream and holds the AHB-Lite
 register file.
 
-The design is not signed off. Open items stand in `signoff/pending`, each
-with its figure and cause. The RTL is frozen at commit 7a3fca4, with a
+Both levels have SIGNOFF PASS from `signoff run`: the partition on run 19
+and the top on run 20 (`runs/full_pass.rst`). `signoff/pending` is empty.
+Power and IR drop rest on the SRAMs' estimated power, and paths through
+the SRAMs on their typical-only timing view, so those figures are
+estimates. The RTL is frozen at commit 7a3fca4, with a
 partition outline of 126.576 x 82.080 um and a die of 323.244 x 171.450 um
 (`runs/rtl_freeze.rst`). A later RTL change needs a reason from a report, a
 review or a failing test.
@@ -28,21 +31,22 @@ Figures that rest on the SRAMs' typical-only view are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup WNS >= 0 | partition -13.6 ps, top +30.5 ps routed (partition by its views) | runs 10, 15 | dff023e, c3b8450 |
-| Hold at FF | >= 0 | partition -7.3 ps, top +5.5 ps (partition by its views) | runs 10, 15 | dff023e, c3b8450 |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup WNS >= 0 | partition +20.5 ps, top +83.5 ps (partition by its views), flat +20.5 ps | runs 19, 20 | e653d10 |
+| Hold at FF | >= 0 | partition +5.1 ps, top +5.9 ps, flat +5.7 ps | runs 19, 20 | e653d10 |
 | Sustained egress per port | >= 126 Gb/s | 127.89 Gb/s | bench, test=workload | d568bab |
 | Wake: TLP to exit request | <= 6 cycles | 2 | bench, test=power | d568bab |
 | Port exit to upstream exit request | <= 5 cycles | 3 | bench, test=power | d568bab |
-| Partition utilization | 56% | 55.99% after global placement | run 5 | 7a3fca4 |
+| Partition utilization | 56% | 55.99% after global placement, 62.97% routed | runs 5, 19 | 7a3fca4, e653d10 |
 | Plain channels | <= 10 um | 5.016 um pair, 5.040 and 5.028 um port-buffer | run 7 | 3e5fca1 |
-| SLVT share | <= 32% of cells | 18.2% partition, 13.4% spine (synthesis) | runs 2, 7 | 7a3fca4, 3e5fca1 |
-| Partition cells at ORDER_ENTRIES = 32 | about 22,000 | 21,857 without buffers and ties | run 2 | 7a3fca4 |
-| Clock tap spread, SS and FF | <= 20 ps | 2.4 ps SS, 1.5 ps FF | run 12 | 477b0cf |
-| Clock insertion | <= 595 ps | 462.3 ps SS, 268.0 ps FF | run 12 | 477b0cf |
-| Skew across the hierarchy | <= 100 ps | 88.6 ps SS, 49.2 ps FF | run 12 | 477b0cf |
-| Hold buffers | < 10% of cell area | top 9.3%, partition 6.0% | runs 10, 12 | dff023e, 477b0cf |
-| Static IR drop | <= 3% per rail (0.5% + 2.5%) | top 0.770% without the partitions' power (estimate); partition 0.88% with the kit's placeholder SRAM power | runs 10, 15 | dff023e, c3b8450 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench | d568bab |
+| SLVT share | <= 32% of cells | 14.57% partition, 9.33% top, 14.00% assembled (routed) | runs 19, 20 | e653d10 |
+| Partition cells at ORDER_ENTRIES = 32 | about 22,000 | 21,857 without buffers and ties; 30,888 routed | runs 2, 19 | 7a3fca4, e653d10 |
+| Clock tap spread, SS and FF | <= 20 ps | 0.6 ps SS, 0.6 ps FF | run 20 | e653d10 |
+| Clock insertion | <= 595 ps | 453.7 ps SS, 272.9 ps FF | run 20 | e653d10 |
+| Skew across the hierarchy | <= 100 ps | 55.6 ps SS, 42.6 ps FF | run 20 | e653d10 |
+| Hold buffers | < 10% of cell area | top 6.3%, partition 5.3% | run 20 | e653d10 |
+| Static IR drop | <= 3% per rail (0.5% + 2.5%) | partition 0.457% VSS, 0.365% VDD; top 1.946% VSS, 1.643% VDD (estimates) | runs 19, 20 | e653d10 |
+| Slew at SS | <= 320 ps | partition 318.8 ps worst, top 263.6 ps worst | runs 19, 20 | e653d10 |
+| Mutants | 26 of 30, 14 of 20 | partition 30 of 30, 20 of 20; top 27 of 30, 19 of 20 | bench | 39910ed |
 
 ## Use
 
@@ -65,7 +69,9 @@ levels and the floorplan and scan check.
 
 The build folder is `build/`. Stages are redone when their inputs' content
 changes. `THREADS` (default 8) sets the tools' thread count, and the routed
-runs in `runs/` were made at 8. Continuous integration places at four.
+runs in `runs/` were made at 8. A change of `THREADS` redoes every stage
+from synthesis, since placement and routing differ with the thread count.
+Continuous integration places at four.
 
 ## Tools
 
