@@ -212,3 +212,7 @@ that missed by 18.5 ps in run 17 is not among the worst, so it has at least
 that much. Its own slack was not read out.
 
 .. image:: pictures/lpm_top_routed.png
+
+The worst setup and hold path of each flat-timing report of runs 19 and 20
+(func and shift, SS and FF) are in ``runs/flat_paths.txt``, written by
+``scripts/flat_excerpt.py`` from the reports of ``scripts/flat_timing.sh``.
