@@ -288,6 +288,7 @@ signoff: port-gds port-views top-gds kit-views
 	step scan_port      sh scripts/scan_shift.sh $(PORT); \
 	step scan_top       sh scripts/scan_shift.sh $(TOP); \
 	step flat_timing    sh scripts/flat_timing.sh; \
+	step flat_excerpt   sh -c 'python3 scripts/flat_excerpt.py $(BUILD)/flat > $(BUILD)/flat/excerpt.txt'; \
 	step slvt_share     tclsh scripts/slvt_share.tcl; \
 	step floorplan      env ROUTED=1 $(OR_RUN) scripts/check_floorplan.tcl; \
 	step clock_ss       env CORNER=ss $(CLOCK_ENV) $(STA) -exit -threads $(THREADS) scripts/clock_figures.tcl; \

@@ -64,7 +64,7 @@ levels and the floorplan and scan check.
 | `make port-place`, `make top-place` | each level through placement |
 | `make port-gds port-views` | the routed partition, its GDS, LEF and a Liberty model per corner |
 | `make top-gds` | the top on the routed partition, with the H-tree, to GDS, netlist and SPEF |
-| `make signoff` | every level from the sources to GDS, then `signoff` on both levels and the project's own checks (scan shift, flat timing, SLVT share, floorplan, clock figures, four-state reset) |
+| `make signoff` | every level from the sources to GDS, then `signoff` on both levels and the project's own checks (scan shift, flat timing with its worst-path excerpt, SLVT share, floorplan, clock figures, four-state reset) |
 | `make model` | the Murphi models of the release order and their broken variants |
 
 The build folder is `build/`. Stages are redone when their inputs' content
