@@ -216,3 +216,14 @@ that much. Its own slack was not read out.
 The worst setup and hold path of each flat-timing report of runs 19 and 20
 (func and shift, SS and FF) are in ``runs/flat_paths.txt``, written by
 ``scripts/flat_excerpt.py`` from the reports of ``scripts/flat_timing.sh``.
+
+Clean checkout
+==============
+
+``make signoff THREADS=8`` was run on a fresh clone of commit a8871f8 with
+an empty build folder. It rebuilt both levels from the sources and passed
+all 11 steps, among them SIGNOFF PASS on ``lpm_port`` (28 checks, the
+comparison with the recorded figures included) and on ``lpm_top`` (31
+checks). The partition's ECO script and final report, the partition's LEF
+and slow Liberty model, and the top's final report and netlist came out
+byte-identical to those of runs 19 and 20, as did the flat-timing excerpt.

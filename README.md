@@ -11,7 +11,8 @@ reports power state and latency tolerance upstream and holds the AHB-Lite
 register file.
 
 Both levels have SIGNOFF PASS from `signoff run`: the partition on run 19
-and the top on run 20 (`runs/full_pass.rst`). `signoff/pending` is empty.
+and the top on run 20 (`runs/full_pass.rst`), and again in `make signoff`
+from a clean checkout of commit a8871f8. `signoff/pending` is empty.
 Power and IR drop rest on the SRAMs' estimated power, and paths through
 the SRAMs on their typical-only timing view, so those figures are
 estimates. The RTL is frozen at commit 7a3fca4, with a
