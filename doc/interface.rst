@@ -66,8 +66,18 @@ initializes flow control again, so the block's counts of the link partner's
 credits restart at the next rise of ``dl<n>_link_up``.
 
 ``sw<n>_credit_init`` falls at most 8 cycles after ``core_rst_n`` rises.
-``sw<n>_tlp_ready`` rises in the cycle after ``sw<n>_credit_init`` falls, or
-later. The power unit keeps no link state across a reset. From the first
+``sw<n>_tlp_ready`` is low in every cycle in which ``sw<n>_credit_init`` is
+high, and rises in the cycle after ``sw<n>_credit_init`` falls, or later. No
+beat is therefore taken before the switch core has reloaded its counts, and
+the first TLP after a reset is charged against the reloaded counts.
+
+The switch core is not reset with the core domain, so it may go on with a
+TLP that the reset cut off and offer its remaining beats without ``sop``.
+After a core reset, and in general whenever no TLP is open, the port takes
+every beat that has ``sw<n>_tlp_sop`` low and discards it. It writes no row
+and returns no credit for such a beat, and the switch core, having reloaded
+its counts, owes none for it. The first beat with ``sop`` starts the next
+TLP. The power unit keeps no link state across a reset. From the first
 cycle after reset it follows the state reported on ``dl<n>_pm_state``: a
 link that is in L1 when the reset ends gets an exit request as soon as a TLP
 for it queues.
@@ -91,7 +101,13 @@ arrive. Status values read in the first 2 us after a fabric reset may be
 zero.
 
 A reset of either domain in the middle of a configuration or status transfer
-loses no word: the transfer that was cut off is repeated.
+loses no word and doubles none. A sender out of reset waits until its
+synchronized acknowledge has been low for 16 ``core_clk`` cycles (status
+sender, core domain) or 2 ``fabric_clk`` cycles (configuration sender, fabric
+domain) before its first request, which covers the latest acknowledge of the
+transfer that the reset cut off. The derivation is in the specification,
+section 4.3 (Configuration and status transfer). A reset of the receiving
+side repeats the transfer that was cut off.
 
 3 Ports
 =======
@@ -122,6 +138,9 @@ sw<n>_cr_hdr[2:0]     out  Header credit return, one pulse a credit. Bit 0
                            posted, bit 1 non-posted, bit 2 completion.
 sw<n>_cr_data[2:0]    out  Data credit return, one pulse a credit (16 bytes),
                            bits as for ``sw<n>_cr_hdr``.
+sw<n>_np_discard      out  A non-posted request was discarded because the
+                           link went down (section 4.11), one pulse a
+                           request.
 ===================== ==== ===================================================
 
 The header always occupies the whole first beat, so a 3DW header leaves DW3
@@ -311,7 +330,9 @@ block counts the credits that it has consumed from zero at each rise of
 ``(limit - (consumed + needed)) mod 2^bits <= 2^(bits-1)``, or that type is
 infinite. The limits may rise in any cycle and never fall while the link is
 up. No TLP is sent while ``dl<n>_link_up`` is low. A TLP is counted as
-consumed when it is picked, before its beats are sent.
+consumed when it is picked, before its beats are sent. While the link is
+down, credits are not checked and every TLP picked is discarded (section
+4.11).
 
 4.4 Egress stream
 -----------------
@@ -320,7 +341,8 @@ The egress sends each TLP exactly as it was received: the same beats with the
 same ``sop``, ``eop``, ``last_dw`` and data. Beats of one TLP are sent in
 consecutive cycles whenever ``dl<n>_tlp_ready`` is high. Once
 ``dl<n>_tlp_valid`` is high it stays high, with the same beat, until the beat
-is accepted. ``dl<n>_tlp_ready`` may be low for any number of cycles.
+is accepted or the link goes down. ``dl<n>_tlp_ready`` may be low for any
+number of cycles.
 
 With credits not limiting and traffic queued, the port sends one beat in
 every cycle, or 128 Gb/s at 1.0 GHz.
@@ -422,6 +444,40 @@ of the smallest such requirement, as reported; of equal latencies the lowest
 port's encoding is given. The outputs follow a change of the inputs within 4
 cycles.
 
+4.11 Link down
+--------------
+
+A fall of ``dl<n>_link_up`` without a core reset means that the link partner
+is gone or is being retrained. The port then discards the TLPs that it
+holds, as a downstream port in DL_Down status must (PCI Express Base
+Specification, Transaction Layer Behavior in DL_Down Status). Let d be the
+first edge that samples ``dl<n>_link_up`` low and u the first edge that
+samples it high again. The data-link layer takes no beat while
+``dl<n>_link_up`` is low.
+
+* ``dl<n>_tlp_valid`` is low from edge d. The TLP that was being sent is
+  abandoned, and none of its remaining beats is ever sent, even when the
+  link comes up again before they are read.
+* Every TLP picked after edge d and up to edge u is discarded. Queued TLPs,
+  and TLPs that arrive while the link is down, are picked in the usual order
+  without a credit check and read out at the row-read rate, one row a cycle.
+  Each credit is returned on ``sw<n>_cr_hdr`` and ``sw<n>_cr_data`` when its
+  row is read, as for a TLP that is sent, so the switch core never backs up
+  behind a dead link. A full port is empty within 1,000 cycles of edge d.
+* Each discarded non-posted request gives one pulse on ``sw<n>_np_discard``,
+  in the order in which the requests were accepted. A request that was
+  partly sent when the link went down counts as discarded. The switch core
+  answers each such request with a completion of status Unsupported Request,
+  built from its own record of the request. The block forms no completion,
+  and discarded posted TLPs and completions are not reported.
+* From edge u the port picks TLPs against the new link partner's credits,
+  counted from zero (section 4.3). The first beat sent after edge u has
+  ``sop`` high. A TLP still queued at edge u is sent.
+
+A TLP is queued (section 4.1) until its last beat is sent or discarded, so
+``EMPTY`` and the power unit see a discarded TLP leave in the same way as a
+sent one.
+
 5 Registers
 ===========
 
@@ -471,7 +527,8 @@ PSTAT     5       EXIT_REQ  0       ``dl<n>_exit_req``.
 PSTAT     6       L12_ALLOW 0       ``dl<n>_l12_allow``.
 PSTAT     7       EMPTY     0       No TLP queued for the port.
 TLPCNT    15:0    TLP_IN    0       TLPs accepted on ``sw<n>_``, modulo 2^16.
-TLPCNT    31:16   TLP_OUT   0       TLPs sent on ``dl<n>_``, modulo 2^16.
+TLPCNT    31:16   TLP_OUT   0       TLPs sent whole on ``dl<n>_``, modulo
+                                    2^16. Discarded TLPs are not counted.
 L1CNT     15:0    L1_ACC    0       L1 requests accepted, modulo 2^16.
 L1CNT     31:16   L1_REJ    0       L1 requests rejected, modulo 2^16.
 L0SCNT    15:0    L0S_ENT   0       Rises of ``dl<n>_l0s_req``, modulo 2^16.

@@ -193,10 +193,46 @@ transferred to the core domain. Traffic is not interrupted.
 Configuration crosses to the core domain, and status back, through a
 four-phase handshake of two-flop synchronizers. Each configuration word has a
 dirty bit, set by a write, and a write during that word's transfer sets it
-again, so the core ends with the last value written. A sender coming out of
-reset waits until its synchronized acknowledge has been low for two cycles
-before its first request, so a reset of either side in the middle of a
-transfer loses no word.
+again, so the core ends with the last value written.
+
+A sender coming out of reset waits until its synchronized acknowledge has
+been low for N of its own cycles before its first request. The acknowledge of
+a transfer that the reset cut off can still be on its way, because the
+receiver may have sampled the old request just before it fell. That
+acknowledge rises at most two receiver periods after the fall and reaches the
+sender's synchronizer output at most two sender periods later. The old
+request falls no earlier than the first edge of the sender's reset, and the
+next request rises no earlier than N + 2 sender cycles after that edge. N
+must therefore satisfy (N + 2) T_tx > 2 T_rx + 2 T_tx, so that the late
+acknowledge restarts the count instead of answering the new request. The
+table below gives the minimum for each direction and the count that is
+built.
+
+============================== ====== ====== ================ ======= =====
+Direction                      T_tx   T_rx   Late acknowledge Minimum Built
+============================== ====== ====== ================ ======= =====
+Status, core to fabric         1 ns   4 ns   10 ns            9       16
+Configuration, fabric to core  4 ns   1 ns   10 ns            1       2
+============================== ====== ====== ================ ======= =====
+
+A reset of the receiving side takes a request that is still high again, so
+the word is repeated rather than lost.
+
+4.4 Link down
+-------------
+
+When ``dl<n>_link_up`` falls without a core reset, the port discards what it
+holds, as the interface document gives in section 4.11 (Link down). The
+release engine goes on picking in the queues' order without a credit check,
+so every queue is read out at one row a cycle and every credit goes back to
+the switch core. Each beat carries a drop bit from the read to the egress
+output. The bit is set for every beat of a TLP picked while the link is down,
+for every later beat of the TLP that was being read at the fall, and for
+every beat in the egress pipeline in any cycle with the link down. A
+dropped beat is consumed at the egress output without being offered to the
+data-link layer. A non-posted TLP whose last beat is dropped gives a pulse on
+``sw<n>_np_discard``, and the switch core answers it with Unsupported
+Request.
 
 5 Partition ports and budgets
 =============================
