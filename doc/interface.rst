@@ -100,14 +100,15 @@ running the configuration held before the reset until the reset values
 arrive. Status values read in the first 2 us after a fabric reset may be
 zero.
 
-A reset of either domain in the middle of a configuration or status transfer
-loses no word and doubles none. A sender out of reset waits until its
+A reset of the sending domain in the middle of a configuration or status
+transfer loses no word and doubles none. A sender out of reset waits until its
 synchronized acknowledge has been low for 16 ``core_clk`` cycles (status
 sender, core domain) or 2 ``fabric_clk`` cycles (configuration sender, fabric
 domain) before its first request, which covers the latest acknowledge of the
 transfer that the reset cut off. The derivation is in the specification,
 section 4.3 (Configuration and status transfer). A reset of the receiving
-side repeats the transfer that was cut off.
+domain may take the word that was cut off a second time. Every word carries
+a value rather than a change, so the repeat alters nothing.
 
 3 Ports
 =======
@@ -147,7 +148,9 @@ The header always occupies the whole first beat, so a 3DW header leaves DW3
 unused, and payload starts on the next beat. A TLP with no payload is one
 beat, with ``sop`` and ``eop`` both high and ``last_dw`` of 2 (3DW header) or
 3 (4DW header). The largest payload is 512 bytes, or 32 beats. Beats of one
-TLP are contiguous, but ``sw<n>_tlp_valid`` may be low between them.
+TLP are contiguous, but ``sw<n>_tlp_valid`` may be low between them. A TLP is
+open from its accepted ``sop`` beat to its accepted ``eop`` beat, and
+``sw<n>_tlp_sop`` is never high on a beat offered while a TLP is open.
 
 The switch core sends a TLP only when it holds enough of this port's
 credits. The credits of each port, advertised at every rise of
@@ -183,7 +186,8 @@ handshakes and LTR from it.
 Port                    Dir  Function
 ======================= ==== =================================================
 dl<n>_tlp_valid         out  Beat valid.
-dl<n>_tlp_ready         in   Beat accepted by the data-link layer.
+dl<n>_tlp_ready         in   Beat accepted by the data-link layer. Low
+                             whenever ``dl<n>_link_up`` is low.
 dl<n>_tlp_sop           out  First beat of a TLP.
 dl<n>_tlp_eop           out  Last beat of a TLP.
 dl<n>_tlp_last_dw[1:0]  out  On the last beat, the index of the last valid DW.
@@ -458,25 +462,31 @@ samples it high again. The data-link layer takes no beat while
 * ``dl<n>_tlp_valid`` is low from edge d. The TLP that was being sent is
   abandoned, and none of its remaining beats is ever sent, even when the
   link comes up again before they are read.
-* Every TLP picked after edge d and up to edge u is discarded. Queued TLPs,
-  and TLPs that arrive while the link is down, are picked in the usual order
-  without a credit check and read out at the row-read rate, one row a cycle.
-  Each credit is returned on ``sw<n>_cr_hdr`` and ``sw<n>_cr_data`` when its
-  row is read, as for a TLP that is sent, so the switch core never backs up
-  behind a dead link. A full port is empty within 1,000 cycles of edge d.
+* Queued TLPs, and TLPs that arrive while the link is down, are taken in the
+  usual order without a credit check, read out at the row-read rate of one
+  row a cycle and discarded. Each credit is returned on ``sw<n>_cr_hdr`` and
+  ``sw<n>_cr_data`` when its row is read, as for a TLP that is sent, so the
+  switch core never backs up behind a dead link. With no TLP accepted after
+  edge d, a full port is empty within 400 cycles of edge d.
 * Each discarded non-posted request gives one pulse on ``sw<n>_np_discard``,
   in the order in which the requests were accepted. A request that was
   partly sent when the link went down counts as discarded. The switch core
   answers each such request with a completion of status Unsupported Request,
   built from its own record of the request. The block forms no completion,
   and discarded posted TLPs and completions are not reported.
-* From edge u the port picks TLPs against the new link partner's credits,
+* From edge u the port sends TLPs against the new link partner's credits,
   counted from zero (section 4.3). The first beat sent after edge u has
-  ``sop`` high. A TLP still queued at edge u is sent.
+  ``sop`` high. Every TLP accepted before edge u is either sent whole or
+  discarded, a discarded one perhaps after a partly sent start, and in each
+  class the discarded TLPs are the earliest accepted. Every TLP whose header
+  beat is accepted at edge u or later is sent, unless the link goes down
+  again.
 
 A TLP is queued (section 4.1) until its last beat is sent or discarded, so
 ``EMPTY`` and the power unit see a discarded TLP leave in the same way as a
-sent one.
+sent one. A core reset discards the queued TLPs without pulses on
+``sw<n>_np_discard``. It also takes the link down, so a non-posted request
+lost to it ends in a completion timeout at its requester.
 
 5 Registers
 ===========
