@@ -113,7 +113,7 @@ $(PORT_DIR)/5_cts.odb: $(PORT_DIR)/4_place.odb $(PORT_DIR)/cts.stamp
 	    || { tail -20 $(PORT_DIR)/5_cts.log; exit 1; }
 
 $(PORT_DIR)/route.stamp: FORCE
-	@$(STAMP) $@ flow/route.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
+	@$(STAMP) $@ flow/route.tcl flow/global_route.tcl flow/detailed_route.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
 
 $(PORT_DIR)/6_route.odb: $(PORT_DIR)/5_cts.odb $(PORT_DIR)/route.stamp
 	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/route.tcl > $(PORT_DIR)/6_route.log 2>&1 \
@@ -122,14 +122,14 @@ $(PORT_DIR)/6_route.odb: $(PORT_DIR)/5_cts.odb $(PORT_DIR)/route.stamp
 # The ECO chooses threshold-voltage swaps on extracted parasitics and
 # writes them as a script, which the finish stage applies
 $(PORT_DIR)/eco.stamp: FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/eco_vt.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
+	@$(STAMP) $@ flow/eco.tcl flow/eco_vt.tcl flow/extract.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
 
 $(PORT_DIR)/6_eco_swaps.tcl: $(PORT_DIR)/6_route.odb $(PORT_DIR)/eco.stamp
 	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/eco.tcl > $(PORT_DIR)/6_eco.log 2>&1 \
 	    || { tail -20 $(PORT_DIR)/6_eco.log; exit 1; }
 
 $(PORT_DIR)/finish.stamp: FORCE
-	@$(STAMP) $@ flow/finish.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
+	@$(STAMP) $@ flow/finish.tcl flow/fill.tcl flow/extract.tcl flow/area.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
 
 $(PORT_DIR)/6_final.odb: $(PORT_DIR)/6_route.odb $(PORT_DIR)/6_eco_swaps.tcl $(PORT_DIR)/finish.stamp
 	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/finish.tcl > $(PORT_DIR)/6_final.log 2>&1 \
@@ -139,7 +139,7 @@ $(PORT_DIR)/gds.stamp: FORCE
 	@$(STAMP) $@ flow/gds.py
 
 $(PORT_DIR)/6_final.gds: $(PORT_DIR)/6_final.odb $(PORT_DIR)/gds.stamp
-	DESIGN=$(PORT) OUT=$(PORT_DIR) $(KLAYOUT) -zz -r flow/gds.py > $(PORT_DIR)/6_gds.log 2>&1 \
+	DESIGN=$(PORT) OUT=$(PORT_DIR) $(KLAYOUT) -zz -rd level=partition -r flow/gds.py > $(PORT_DIR)/6_gds.log 2>&1 \
 	    || { tail -20 $(PORT_DIR)/6_gds.log; exit 1; }
 
 $(PORT_DIR)/views.stamp: FORCE
@@ -223,24 +223,24 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(PORT_TIMING) $(TOP_DIR)/cts.stamp
 	    || { tail -20 $(TOP_DIR)/5_cts.log; exit 1; }
 
 $(TOP_DIR)/route.stamp: FORCE
-	@$(STAMP) $@ flow/route_top.tcl flow/htree_measure.tcl constraints/lpm_top.sdc $(FLOW_COMMON)
+	@$(STAMP) $@ flow/route_top.tcl flow/global_route.tcl flow/detailed_route.tcl flow/extract.tcl flow/htree_measure.tcl constraints/lpm_top.sdc $(FLOW_COMMON)
 
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/5_cts.odb $(TOP_DIR)/route.stamp
 	$(TOP_ENV) $(OR_RUN) flow/route_top.tcl > $(TOP_DIR)/6_route.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/6_route.log; exit 1; }
 
 $(TOP_DIR)/finish.stamp: FORCE
-	@$(STAMP) $@ flow/finish_top.tcl flow/htree_measure.tcl constraints/lpm_top.sdc $(FLOW_COMMON)
+	@$(STAMP) $@ flow/finish_top.tcl flow/fill.tcl flow/extract.tcl flow/area.tcl flow/htree_measure.tcl constraints/lpm_top.sdc $(FLOW_COMMON)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_route.odb $(TOP_DIR)/finish.stamp
 	$(TOP_ENV) $(OR_RUN) flow/finish_top.tcl > $(TOP_DIR)/6_final.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/6_final.log; exit 1; }
 
 $(TOP_DIR)/gds.stamp: FORCE
-	@$(STAMP) $@ flow/gds_top.py
+	@$(STAMP) $@ flow/gds.py
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(PORT_DIR)/6_final.gds $(TOP_DIR)/gds.stamp
-	$(TOP_ENV) $(KLAYOUT) -zz -r flow/gds_top.py > $(TOP_DIR)/6_gds.log 2>&1 \
+	$(TOP_ENV) $(KLAYOUT) -zz -rd level=top -r flow/gds.py > $(TOP_DIR)/6_gds.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/6_gds.log; exit 1; }
 
 top-cts: $(TOP_DIR)/5_cts.odb

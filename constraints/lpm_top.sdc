@@ -152,29 +152,69 @@ set_output_delay {*}$fabric -min 0   [get_ports {scan_out[34]}]
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
+# Each exception reaches the clear pins of the port's own synchronizer only,
+# so any other path from a reset pin is left without a bound and fails.
+set core_reset_pins   [get_pins {u_core_reset.first_stage_reg/RESETN u_core_reset.second_stage_reg/RESETN}]
+set fabric_reset_pins [get_pins {u_fabric_reset.first_stage_reg/RESETN u_fabric_reset.second_stage_reg/RESETN}]
+
 if {$mode ne "shift"} {
-    # core_rst_n is asynchronous and reaches only the clear pins of its
-    # synchronizer, bounded to one core period
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+    # core_rst_n is asynchronous, so its recovery path is bounded to one
+    # core period in place of a budget
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_pins
     # No hold relation exists to an asynchronous pin
-    set_false_path -hold -from [get_ports core_rst_n]
-    # fabric_rst_n reaches only its synchronizer, bounded as core_rst_n
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports fabric_rst_n]
+    set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_pins
+    # fabric_rst_n is bounded as core_rst_n
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports fabric_rst_n] -to $fabric_reset_pins
     # No hold relation exists to an asynchronous pin
-    set_false_path -hold -from [get_ports fabric_rst_n]
+    set_false_path -hold -from [get_ports fabric_rst_n] -to $fabric_reset_pins
 }
 
 # ----------------------------------------------------------------------------
-# Core and fabric crossings
+# Configuration handshake, fabric_clk to core_clk
 # ----------------------------------------------------------------------------
 
-# Configuration and status cross in a four-phase handshake whose request and
-# acknowledge are synchronized, so each path is bounded to one core period
-# to keep the held word ahead of its request.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-# Fabric to core, bounded alike
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-# The clocks are asynchronous, so no hold relation exists between them
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-# Fabric to core, as above
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# Only the handshake's own registers cross between the clocks. The
+# exceptions name them at both ends, so a crossing added anywhere else is
+# timed as a core_clk and fabric_clk path and fails.
+set config_word    [get_cells {config_data*_reg}]
+set config_capture [get_pins {u_cfg_rx.received*_reg/D u_cfg_rx.index*_reg/D}]
+set config_request [get_pins {u_cfg_rx.u_receiver.u_req_sync.first_stage_reg/D}]
+set status_ack     [get_pins {u_stat_tx.u_sender.u_ack_sync.first_stage_reg/D}]
+
+# The held word is captured on the synchronized request, at least two core
+# edges after the request leaves, so one core period keeps it ahead.
+set_max_delay 1000 -ignore_clock_latency -from $config_word -to $config_capture
+# The clocks are asynchronous, so no hold relation exists
+set_false_path -hold -from $config_word -to $config_capture
+# Request into its synchronizer, bounded as the word it qualifies
+set_max_delay 1000 -ignore_clock_latency -from [get_cells config_req_reg] -to $config_request
+# Asynchronous clocks, no hold relation
+set_false_path -hold -from [get_cells config_req_reg] -to $config_request
+# Status acknowledge into the sender's synchronizer, bounded alike
+set_max_delay 1000 -ignore_clock_latency -from [get_cells status_ack_reg] -to $status_ack
+# Asynchronous clocks, no hold relation
+set_false_path -hold -from [get_cells status_ack_reg] -to $status_ack
+
+# ----------------------------------------------------------------------------
+# Status handshake, core_clk to fabric_clk
+# ----------------------------------------------------------------------------
+
+# Bit 37 of the held status word is named after the sender's read-back wire
+set status_word    [get_cells {status_data*_reg u_stat_tx.sent_resync_reg}]
+set status_capture [get_pins {u_stat_rx.received*_reg/D u_stat_rx.index*_reg/D}]
+set status_request [get_pins {u_stat_rx.u_receiver.u_req_sync.first_stage_reg/D}]
+set config_ack     [get_pins {u_cfg_tx.u_sender.u_ack_sync.first_stage_reg/D}]
+
+# The held word is captured on the synchronized request, at least two
+# fabric edges after the request leaves, so one core period keeps it ahead.
+set_max_delay 1000 -ignore_clock_latency -from $status_word -to $status_capture
+# The clocks are asynchronous, so no hold relation exists
+set_false_path -hold -from $status_word -to $status_capture
+# Request into its synchronizer, bounded as the word it qualifies
+set_max_delay 1000 -ignore_clock_latency -from [get_cells status_req_reg] -to $status_request
+# Asynchronous clocks, no hold relation
+set_false_path -hold -from [get_cells status_req_reg] -to $status_request
+# Configuration acknowledge into the sender's synchronizer, bounded alike
+set_max_delay 1000 -ignore_clock_latency -from [get_cells config_ack_reg] -to $config_ack
+# Asynchronous clocks, no hold relation
+set_false_path -hold -from [get_cells config_ack_reg] -to $config_ack

@@ -20,14 +20,8 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_kit_parasitics
 
-# The kit's extraction rules have one corner, so SS and FF read the same
-# parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/6_eco.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $out/6_eco.spef
-}
+set spef $out/6_eco.spef
+source flow/extract.tcl
 
 # Run 16 read +4.9 ps of setup in the flow and -4.6 ps at sign-off. Cells
 # on the paths under 20 ps at SS move to SLVT, as long as hold at FF through
@@ -37,7 +31,13 @@ foreach corner {ss ff} {
 source flow/eco_vt.tcl
 set before [sta::worst_slack -max -corner ss]
 set setup_swaps [eco_vt_swap 20 5 4]
-set slew_swaps  [eco_vt_slew 5]
+
+# Run 19 signed off with 318.8 ps against the cells' 320 ps limit. Drivers
+# of nets within 20 ps of the limit are swapped too, which keeps the same
+# margin on slew as the setup swaps keep on slack.
+set slew_limit  320
+set slew_margin 20
+set slew_swaps  [eco_vt_slew $slew_limit $slew_margin 5]
 
 # Written through a temporary name, so that a stopped session leaves no
 # half script behind

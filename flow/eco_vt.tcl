@@ -17,10 +17,11 @@
 #   and dont_touch cells keep their flavour. Returns the number of cells
 #   swapped.
 #
-# eco_vt_slew HOLD_FLOOR
-#   Swaps the driver of each net with a pin over its slew limit at SS to
-#   its SLVT twin, under the same hold rule. Returns the number of cells
-#   swapped; a violation whose driver can't be swapped is reported.
+# eco_vt_slew LIMIT MARGIN HOLD_FLOOR
+#   Swaps the driver of each net with a pin within MARGIN (ps) of the slew
+#   limit LIMIT (ps) at SS to its SLVT twin, under the same hold rule.
+#   Returns the number of cells swapped; a pin whose driver can't be
+#   swapped is reported.
 
 proc eco_vt_pin_hold {cell} {
     set worst 1e9
@@ -116,11 +117,16 @@ proc eco_vt_swap {target hold_floor rounds} {
     return $swapped
 }
 
-# Pins over their slew limit at SS, from the checker's own report
-proc eco_vt_slew_pins {} {
+# Pins within MARGIN of their slew limit at SS, from the checker's own
+# report. The design's limit is lowered by MARGIN for the report and set
+# back to LIMIT after it. No cell's Liberty limit is above LIMIT, so the
+# checks are then as before.
+proc eco_vt_slew_pins {limit margin} {
+    set_max_transition [expr {$limit - $margin}] [current_design]
     with_output_to_variable text {
         report_check_types -max_slew -corner ss -violators -no_line_splits
     }
+    set_max_transition $limit [current_design]
     set pins {}
     foreach line [split $text "\n"] {
         if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
@@ -130,10 +136,10 @@ proc eco_vt_slew_pins {} {
     return $pins
 }
 
-proc eco_vt_slew {hold_floor} {
+proc eco_vt_slew {limit margin hold_floor} {
     set swapped 0
     set done {}
-    foreach name [eco_vt_slew_pins] {
+    foreach name [eco_vt_slew_pins $limit $margin] {
         set pin [get_pins $name]
         set driver {}
         foreach candidate [get_pins -of_objects [get_nets -of_objects $pin]] {
@@ -157,7 +163,8 @@ proc eco_vt_slew {hold_floor} {
             utl::warn FLW 71 "vt eco: driver [get_full_name $cell] of $name $result"
         }
     }
-    set left [llength [eco_vt_slew_pins]]
-    utl::report "vt eco: $swapped slew drivers swapped to SLVT, $left pins over the slew limit left"
+    set near [llength [eco_vt_slew_pins $limit $margin]]
+    set left [llength [eco_vt_slew_pins $limit 0]]
+    utl::report "vt eco: $swapped slew drivers swapped to SLVT, $near pins within $margin ps of the slew limit and $left over it left"
     return $swapped
 }

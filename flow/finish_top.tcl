@@ -41,21 +41,7 @@ close $trim
 # Fill
 # ----------------------------------------------------------------------------
 
-# Every gap gets a filler of its neighbours' Vt, because the placer keeps
-# the implant layers of the three flavours apart (DPL-0050).
-set fillers {}
-foreach vt $vt_flavours {
-    foreach cell {FILLERxp5 FILLER} {
-        lappend fillers ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fillers
-check_placement -verbose
-
-# Repair, tree and filler cells join the supply nets
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
+source flow/fill.tcl
 
 # ----------------------------------------------------------------------------
 # Final database
@@ -73,14 +59,10 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_kit_parasitics
 
-# The kit's extraction rules have one corner, so SS and FF read the same
-# parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/6_final.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $out/6_final.spef
-}
+# Extraction drops the router's patches from the database in memory, so it
+# comes after the database, DEF and netlist are written.
+set spef $out/6_final.spef
+source flow/extract.tcl
 
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner ff -group_path_count 5 -fields {slew cap fanout} -digits 1
@@ -94,33 +76,7 @@ foreach corner {ss ff} view {slow fast} {
 report_clock_skew -setup
 report_clock_skew -hold
 
-set cell_area 0.0
-set cells 0
-set fill_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        continue
-    }
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-    if {[$master getName] in $fillers} {
-        set fill_area [expr {$fill_area + $area}]
-        continue
-    }
-    set cell_area [expr {$cell_area + $area}]
-    if {[$master getName] ne $tap_cell} {
-        incr cells
-    }
-}
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        set macro_area [expr {$macro_area + [$box getDX] * [$box getDY] / double($dbu) / $dbu}]
-    }
-}
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu}]
+source flow/area.tcl
 
 set report [open $out/6_final_report.txt w]
 puts $report "design                               $design"

@@ -251,7 +251,7 @@ for {set k -3} {$k <= 3} {incr k} {
 set pin_top [expr {$macro_bottom - $macro_halo}]
 set east_groups [list \
     [ports_in_order {sw_tlp_valid sw_tlp_sop sw_tlp_eop sw_tlp_last_dw* sw_tlp_data*}] \
-    [ports_in_order {sw_tlp_ready sw_credit_init sw_cr_hdr* sw_cr_data*}] \
+    [ports_in_order {sw_tlp_ready sw_credit_init sw_cr_hdr* sw_cr_data* sw_np_discard}] \
     [ports_in_order {pm_wake pm_*}] \
     [ports_in_order {cfg_*}] \
     [ports_in_order {stat_*}] \

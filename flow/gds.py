@@ -1,6 +1,6 @@
 # ============================================================================
 # gds.py
-# Partition GDS from the final DEF and cell layouts
+# Level GDS from the final DEF and cell layouts
 # ============================================================================
 
 import os
@@ -8,6 +8,12 @@ import re
 import sys
 
 import pya
+
+# klayout -rd level=partition or level=top
+level = globals().get("level")
+if level not in ("partition", "top"):
+    print(f"[ERROR] level must be partition or top, not {level}")
+    sys.exit(1)
 
 design = os.environ["DESIGN"]
 out = os.environ["OUT"]
@@ -17,8 +23,9 @@ platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 # Technology and views
 # ----------------------------------------------------------------------------
 
-# The macros have LEF views only. Their cells stay empty in the GDS and are
-# read as black boxes at sign-off.
+# The SRAMs have LEF views only, so their cells stay empty in the GDS, at
+# the top inside the partition's layout, and are read as black boxes at
+# sign-off.
 allowed_empty = re.compile(r"fakeregfile_.*")
 
 lef_dir = os.path.join(platform_dir, "lef")
@@ -27,9 +34,15 @@ lef_files = [
     os.path.join(lef_dir, "asap7sc7p5t_28_R_1x_220121a.lef"),
     os.path.join(lef_dir, "asap7sc7p5t_28_L_1x_220121a.lef"),
     os.path.join(lef_dir, "asap7sc7p5t_28_SL_1x_220121a.lef"),
-    os.path.join(lef_dir, "fakeregfile_64x64.lef"),
-    os.path.join(lef_dir, "fakeregfile_128x64.lef"),
 ]
+if level == "top":
+    port_dir = os.path.abspath(os.environ["PORT_DIR"])
+    lef_files.append(os.path.join(port_dir, "lpm_port.lef"))
+else:
+    lef_files += [
+        os.path.join(lef_dir, "fakeregfile_64x64.lef"),
+        os.path.join(lef_dir, "fakeregfile_128x64.lef"),
+    ]
 gds_dir = os.path.join(platform_dir, "gds")
 cell_gds = [
     os.path.join(gds_dir, "asap7sc7p5t_28_R_220121a.gds"),
@@ -37,8 +50,10 @@ cell_gds = [
     os.path.join(gds_dir, "asap7sc7p5t_28_SL_220121a.gds"),
 ]
 
-# The platform's technology holds the layer map. Its LEF paths are relative
-# to the DEF, so they are replaced by absolute ones to keep the vias.
+# The platform's technology holds the layer map. LEF paths count from the
+# DEF's folder, so every path here is absolute. A relative one loses the
+# vias, or leaves the partition a dummy macro that mirrored copies flip off
+# the die.
 technology = pya.Technology()
 technology.load(os.path.join(platform_dir, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
@@ -46,7 +61,7 @@ options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 
 # ----------------------------------------------------------------------------
-# DEF and cell layouts
+# DEF, cell layouts and partition
 # ----------------------------------------------------------------------------
 
 layout = pya.Layout()
@@ -54,13 +69,23 @@ layout.read(os.path.join(out, "6_final.def"), options)
 top_index = layout.cell(design).cell_index()
 
 # The DEF reader fills each cell with its LEF shapes. They are cleared so
-# that the kit's layouts take their place, except for the vias.
+# that the kit's layouts take their place, except for the vias. At the top
+# they are also marked as ghosts, so that the partition's GDS fills its own
+# cell, and cells that already hold shapes are kept when it brings them
+# again.
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+        if level == "top":
+            cell.ghost_cell = True
 
 for path in cell_gds:
     layout.read(path)
+
+if level == "top":
+    merge = pya.LoadLayoutOptions()
+    merge.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+    layout.read(os.path.join(port_dir, "6_final.gds"), merge)
 
 # ----------------------------------------------------------------------------
 # Top cell and checks

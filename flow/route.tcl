@@ -23,14 +23,6 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 
-proc timing_figures {} {
-    list \
-        [sta::worst_slack -max -corner ss] \
-        [sta::total_negative_slack -max -corner ss] \
-        [sta::worst_slack -min -corner ff] \
-        [sta::total_negative_slack -min -corner ff]
-}
-
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -62,28 +54,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-set congestion_report $out/6_route_congestion.rpt
-file delete -force $congestion_report
-set overflow [catch {global_route -congestion_report_file $congestion_report -verbose} message]
-
-# Congestion picture, written before any stop
-set ::env(QT_QPA_PLATFORM) offscreen
-if {[catch {save_image -resolution 0.08 \
-        -display_option {{Nets/Power} false} \
-        -display_option {{Nets/Ground} false} \
-        -display_option {{Nets/Signal} false} \
-        -display_option {{Nets/Clock} false} \
-        -display_option {{Heat Maps/Routing Congestion} true} \
-        $out/6_route_congestion.png} picture_message]} {
-    utl::warn FLW 50 "congestion picture not written: $picture_message"
-}
-if {$overflow} {
-    utl::error FLW 51 "global route overflows, see $congestion_report: $message"
-}
-
-estimate_parasitics -global_routing
-set timing_global [timing_figures]
-utl::report "after global route: setup ss [lrange $timing_global 0 1], hold ff [lrange $timing_global 2 3]"
+source flow/global_route.tcl
 
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -159,23 +130,8 @@ set global_seconds [expr {[clock seconds] - $start}]
 # With the 3.552 um grid the router was down to 7 violations by iteration
 # 20, then spent over an hour of stubborn-tile passes on the last two, so
 # it stops at 24.
-set drc_report $out/6_route_drc.rpt
-detailed_route \
-    -output_drc $drc_report \
-    -or_seed 7 \
-    -droute_end_iter 24 \
-    -verbose 1
-
-set violations 0
-if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    foreach line [split [read $file] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr violations
-        }
-    }
-    close $file
-}
+set droute_end_iter 24
+source flow/detailed_route.tcl
 foreach obstruction $crossings {
     odb::dbObstruction_destroy $obstruction
 }

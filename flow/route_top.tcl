@@ -27,14 +27,6 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc timing_figures {} {
-    list \
-        [sta::worst_slack -max -corner ss] \
-        [sta::total_negative_slack -max -corner ss] \
-        [sta::worst_slack -min -corner ff] \
-        [sta::total_negative_slack -min -corner ff]
-}
-
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -45,28 +37,7 @@ proc timing_figures {} {
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-set congestion_report $out/6_route_congestion.rpt
-file delete -force $congestion_report
-set overflow [catch {global_route -congestion_report_file $congestion_report -verbose} message]
-
-# Congestion picture, written before any stop
-set ::env(QT_QPA_PLATFORM) offscreen
-if {[catch {save_image -resolution 0.08 \
-        -display_option {{Nets/Power} false} \
-        -display_option {{Nets/Ground} false} \
-        -display_option {{Nets/Signal} false} \
-        -display_option {{Nets/Clock} false} \
-        -display_option {{Heat Maps/Routing Congestion} true} \
-        $out/6_route_congestion.png} picture_message]} {
-    utl::warn FLW 50 "congestion picture not written: $picture_message"
-}
-if {$overflow} {
-    utl::error FLW 51 "global route overflows, see $congestion_report: $message"
-}
-
-estimate_parasitics -global_routing
-set timing_global [timing_figures]
-utl::report "after global route: setup ss [lrange $timing_global 0 1], hold ff [lrange $timing_global 2 3]"
+source flow/global_route.tcl
 
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -108,23 +79,8 @@ set global_seconds [expr {[clock seconds] - $start}]
 # Detailed route
 # ----------------------------------------------------------------------------
 
-set drc_report $out/6_route_drc.rpt
-detailed_route \
-    -output_drc $drc_report \
-    -or_seed 7 \
-    -droute_end_iter 64 \
-    -verbose 1
-
-set violations 0
-if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    foreach line [split [read $file] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr violations
-        }
-    }
-    close $file
-}
+set droute_end_iter 64
+source flow/detailed_route.tcl
 write_db $out/6_route.odb
 
 # ----------------------------------------------------------------------------
@@ -138,11 +94,9 @@ write_db $out/6_route.odb
 # it follows the database write, and the finish stage applies the cells
 # chosen here.
 source flow/htree_measure.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/6_route.spef
+set spef $out/6_route.spef
+source flow/extract.tcl
 foreach corner {ss ff} view {slow fast} {
-    read_spef -corner $corner $out/6_route.spef
     set internal($corner) [partition_insertion $port_dir/lpm_port_$view.lib]
 }
 
