@@ -80,9 +80,13 @@ foreach bank $bank_order {
 # Outline
 # ----------------------------------------------------------------------------
 
-# Utilization counts cells and taps (no fill or decap) plus macros over the
-# core. The height is rounded to whole 16-row steps first, then the width
-# takes up the rounding, so the pin channels move a little off 14 um.
+# The outline was frozen with the RTL, sized from the scan netlist at 56%
+# utilization of cells and taps (no fill or decap) plus macros over the
+# core. A later netlist keeps it, and the utilization it gives is reported
+# and held within a point of the target.
+set die_width  126.576
+set die_height 82.080
+
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -97,19 +101,18 @@ set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($d
 # The core is one row short of the die at the north and south edges, so the
 # outermost rails and their vias stay inside the outline.
 set core_margin [expr {$row_height}]
-set nominal_width [expr {$macro_row_width + 4 * $pin_channel}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set die_height [expr {round(($core_area / $nominal_width + 2 * $core_margin) / $height_step) * $height_step}]
 set core_height [expr {$die_height - 2 * $core_margin}]
-set taps [expr {($core_height / $row_height) * (ceil($nominal_width / $tap_distance) + 2)}]
-set core_area [expr {($cell_area + $taps * $tap_area + $macro_area) / $target_utilization}]
-set die_width [expr {round($core_area / $core_height / $width_step) * $width_step}]
-set channel [expr {($die_width - $macro_row_width) / 4}]
-if {$channel < 12.0 || $channel > 16.0} {
-    utl::error FLW 22 "pin channel of $channel um is outside 12 to 16 um"
+set taps [expr {($core_height / $row_height) * (ceil($die_width / $tap_distance) + 2)}]
+set utilization [expr {($cell_area + $taps * $tap_area + $macro_area) / ($die_width * $core_height)}]
+if {abs($utilization - $target_utilization) > 0.01} {
+    utl::error FLW 23 [format "utilization %.2f%% is more than a point off the target" [expr {100 * $utilization}]]
 }
-utl::report [format "outline %.3f x %.3f um, pin channel %.3f um, cells %.1f um2, macros %.1f um2" \
-    $die_width $die_height $channel $cell_area $macro_area]
+set channel [expr {($die_width - $macro_row_width) / 4}]
+if {abs($channel - $pin_channel) > 2.0} {
+    utl::error FLW 22 "pin channel of $channel um is more than 2 um off $pin_channel um"
+}
+utl::report [format "outline %.3f x %.3f um, pin channel %.3f um, cells %.1f um2, macros %.1f um2, utilization %.2f%%" \
+    $die_width $die_height $channel $cell_area $macro_area [expr {100 * $utilization}]]
 
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
     -core_area "0 $core_margin $die_width [expr {$die_height - $core_margin}]" \
