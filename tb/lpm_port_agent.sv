@@ -25,6 +25,7 @@ module lpm_port_agent
   input  logic         sw_credit_init,
   input  logic [2:0]   sw_cr_hdr,
   input  logic [2:0]   sw_cr_data,
+  input  logic         sw_np_discard,
 
   // data-link stream, credits and power management
   input  logic         dl_tlp_valid,
@@ -62,6 +63,9 @@ module lpm_port_agent
   input  int           l1_exit_delay,
   input  int           gap_percent,
   input  logic         ingress_hold,
+  input  int           pause_at_beat,
+  input  logic         resume_cut_tlp,
+  input  int           stray_total,
 
   // configuration that the core domain runs
   input  logic         cfg_settled,
@@ -80,6 +84,12 @@ module lpm_port_agent
   output int           l1_rejects,
   output int           l0s_entries,
   output int           exit_worst,
+  output int           discarded,
+  output int           np_pulses,
+  output int           strays_taken,
+  output int           beats_taken,
+  output int           hdr_returns,
+  output int           data_returns,
   output int           errors
 );
 
@@ -97,6 +107,13 @@ module lpm_port_agent
   localparam int ST_SENDING    = 4;
   localparam int ST_DONE       = 5;
   localparam int ST_DISCARDED  = 6;
+
+  // A TLP's header credit reaches the pins within PICK_SLACK cycles of its
+  // pick, which is not at the pins. It bounds which picks fall in a
+  // link-down window.
+  localparam int PICK_SLACK   = 8;
+  localparam int PULSE_SLACK  = 24;
+  localparam int IDLE_RESOLVE = 16;
 
   localparam int LT_DOWN     = 0;
   localparam int LT_L0       = 1;
@@ -123,6 +140,13 @@ module lpm_port_agent
   int          tlp_class    [SLOTS];
   logic [1:0]  tlp_last_dw  [SLOTS];
   longint      tlp_complete [SLOTS];
+  longint      tlp_accepted [SLOTS];
+  longint      tlp_hdr_back [SLOTS];
+  int          tlp_data_back [SLOTS];
+  longint      tlp_all_back [SLOTS];
+  int          tlp_shown    [SLOTS];
+  bit          tlp_pulsed   [SLOTS];
+  longint      tlp_pulse_due [SLOTS];
   int          order_list   [SLOTS];
   int          order_head = 0;
   int          order_tail = 0;
@@ -132,12 +156,33 @@ module lpm_port_agent
   int          queued_prev = 0;
   longint      busy_since = 0;
 
+  // per-class lists in acceptance order: header credit, data credit,
+  // resolution (sent or discarded) and np_discard pointers
+  int          class_list [3][SLOTS];
+  int          class_tail     [3];
+  int          class_hdr_ptr  [3];
+  int          class_data_ptr [3];
+  int          class_res_ptr  [3];
+  int          np_pulse_ptr = 0;
+
+  // link as sampled by the port
+  bit          link_now = 0;
+  bit          link_hist [4096];
+  longint      last_low_edge = -100000;
+  longint      late_discard_cycle = -100000;
+  int          valid_low_run = 0;
+
   // ingress driver
   bit          drive_active = 0;
   bit          drive_uncommitted = 0;
   int          drive_slot = 0;
   int          drive_beat = 0;
   bit          sw_beat_taken = 0;
+  bit          bus_stray = 0;
+  bit          orphan_active = 0;
+  int          orphan_slot = 0;
+  int          orphan_beat = 0;
+  int          strays_offered = 0;
 
   // switch-core credit counts per class
   int          hdr_out        [3];
@@ -229,6 +274,10 @@ module lpm_port_agent
       tlp_serial[i] = 16'hFFFF;
     end
     for (int c = 0; c < 3; c++) begin
+      class_tail[c] = 0;
+      class_hdr_ptr[c] = 0;
+      class_data_ptr[c] = 0;
+      class_res_ptr[c] = 0;
       class_started[c] = 0;
       hdr_out[c] = 0;
       data_out[c] = 0;
@@ -259,7 +308,15 @@ module lpm_port_agent
     l1_rejects = 0;
     l0s_entries = 0;
     exit_worst = 0;
+    discarded = 0;
+    np_pulses = 0;
+    strays_taken = 0;
+    beats_taken = 0;
+    hdr_returns = 0;
+    data_returns = 0;
     errors = 0;
+    for (int k = 0; k < 4096; k++)
+      link_hist[k] = 0;
     sw_tlp_valid = 0;
     sw_tlp_sop = 0;
     sw_tlp_eop = 0;
@@ -348,6 +405,170 @@ module lpm_port_agent
     last_dw = tlp_last_dw[slot];
   endtask
 
+  function automatic int payload_rows(input int slot);
+    return tlp_beats[slot] - 1;
+  endfunction
+
+  function automatic bit resolved(input int slot);
+    return tlp_state[slot] == ST_DONE || tlp_state[slot] == ST_DISCARDED;
+  endfunction
+
+  function automatic void advance_heads(input int class_code);
+    while (order_head < order_tail && resolved(order_list[order_head % SLOTS]))
+      order_head++;
+    while (class_res_ptr[class_code] < class_tail[class_code] &&
+           resolved(class_list[class_code][class_res_ptr[class_code] % SLOTS]))
+      class_res_ptr[class_code]++;
+  endfunction
+
+  // Link sampled low at every edge from first to last
+  function automatic bit link_low_over(input longint first, input longint last);
+    if (last - first >= 4000 || first < 1)
+      return 0;
+    for (longint t = first; t <= last; t++)
+      if (link_hist[t % 4096])
+        return 0;
+    return 1;
+  endfunction
+
+  // ==========================================================================
+  // Link-down discard
+  // ==========================================================================
+
+  // A TLP may be discarded only when the link has been down since it was
+  // accepted and since shortly before its pick.
+  function automatic void discard(input int slot, input string why);
+    int class_code;
+    if (resolved(slot))
+      return;
+    class_code = tlp_class[slot];
+    if (last_low_edge < tlp_accepted[slot])
+      fail($sformatf("TLP %0h discarded (%s) with the link up since it was accepted",
+                     tlp_serial[slot], why));
+    else if (tlp_hdr_back[slot] >= 0 && last_low_edge < tlp_hdr_back[slot] - PICK_SLACK)
+      fail($sformatf("TLP %0h discarded (%s), picked with the link up at cycle %0d",
+                     tlp_serial[slot], why, tlp_hdr_back[slot]));
+    tlp_state[slot] = ST_DISCARDED;
+    queued_count--;
+    discarded++;
+    if (tlp_shown[slot] == 0)
+      hdr_presented[class_code]++;
+    if (tlp_shown[slot] < tlp_beats[slot])
+      data_presented[class_code] += tlp_beats[slot] - ((tlp_shown[slot] == 0) ? 1 : tlp_shown[slot]);
+    if (class_code == CLASS_NP && !tlp_pulsed[slot])
+      tlp_pulse_due[slot] = cycle + PULSE_SLACK + payload_rows(slot) - tlp_data_back[slot];
+    advance_heads(class_code);
+  endfunction
+
+  // The oldest TLP of each class leaves once its rows are read while the
+  // link is down, or once they are read and the egress has stayed idle.
+  task automatic resolve_fronts();
+    if (!checks_on || reset_low_run > 0 || reset_high_run <= 4)
+      return;
+    for (int c = 0; c < 3; c++) begin
+      while (class_res_ptr[c] < class_tail[c]) begin
+        int slot;
+        slot = class_list[c][class_res_ptr[c] % SLOTS];
+        if (tlp_state[slot] != ST_QUEUED || tlp_all_back[slot] < 0)
+          break;
+        if (!link_now)
+          discard(slot, "read while the link is down");
+        else if (valid_low_run >= IDLE_RESOLVE && cycle - tlp_all_back[slot] >= IDLE_RESOLVE) begin
+          discard(slot, "read and never sent");
+          late_discard_cycle = cycle;
+        end
+        else
+          break;
+      end
+    end
+  endtask
+
+  // Every earlier TLP whose header row was read before this one's cannot
+  // follow it any more, so it was dropped.
+  task automatic resolve_before_start(input int slot);
+    int class_code;
+    class_code = tlp_class[slot];
+    for (int c = 0; c < 3; c++) begin
+      while (class_res_ptr[c] < class_tail[c]) begin
+        int front;
+        front = class_list[c][class_res_ptr[c] % SLOTS];
+        if (front == slot || tlp_state[front] != ST_QUEUED)
+          break;
+        if (c != class_code && (tlp_hdr_back[front] < 0 ||
+            (tlp_hdr_back[slot] >= 0 && tlp_hdr_back[front] > tlp_hdr_back[slot])))
+          break;
+        discard(front, "passed by a later TLP");
+      end
+    end
+  endtask
+
+  task automatic sample_link();
+    link_now = (dl_link_up === 1'b1);
+    link_hist[cycle % 4096] = link_now;
+    if (!link_now)
+      last_low_edge = cycle;
+    valid_low_run = (dl_tlp_valid === 1'b1) ? 0 : valid_low_run + 1;
+    if (!checks_on || reset_low_run > 0 || reset_high_run <= 4 || reset_window)
+      return;
+
+    // edge d: the TLP being sent is abandoned
+    if (!link_now && link_prev && eg_active) begin
+      discard(eg_slot, "abandoned at link down");
+      eg_active = 0;
+      hold_pending = 0;
+    end
+    if (!link_prev && dl_tlp_valid === 1'b1)
+      fail("dl_tlp_valid high after an edge that sampled dl_link_up low");
+  endtask
+
+  task automatic sample_np_discard();
+    if (!checks_on)
+      return;
+    if ($isunknown(sw_np_discard)) begin
+      if (reset_low_run == 0 && core_rst_n === 1'b1)
+        fail("sw_np_discard unknown");
+      return;
+    end
+    // Not specified around a core reset, which discards every TLP itself
+    if (reset_low_run > 0 || reset_high_run <= 4 || sw_credit_init === 1'b1)
+      return;
+
+    while (np_pulse_ptr < class_tail[CLASS_NP] &&
+           tlp_state[class_list[CLASS_NP][np_pulse_ptr % SLOTS]] == ST_DONE)
+      np_pulse_ptr++;
+
+    if (sw_np_discard === 1'b1) begin
+      int slot;
+      np_pulses++;
+      if (np_pulse_ptr >= class_tail[CLASS_NP]) begin
+        fail("sw_np_discard pulse with no non-posted request to discard");
+        return;
+      end
+      slot = class_list[CLASS_NP][np_pulse_ptr % SLOTS];
+      if (tlp_state[slot] == ST_QUEUED)
+        discard(slot, "np_discard pulse");
+      if (tlp_state[slot] != ST_DISCARDED) begin
+        fail($sformatf("sw_np_discard pulse while the oldest request %0h is not discarded (state %0d)",
+                       tlp_serial[slot], tlp_state[slot]));
+        return;
+      end
+      tlp_pulsed[slot] = 1;
+      np_pulse_ptr++;
+      return;
+    end
+
+    // a discarded request owes its pulse
+    if (np_pulse_ptr < class_tail[CLASS_NP]) begin
+      int slot;
+      slot = class_list[CLASS_NP][np_pulse_ptr % SLOTS];
+      if (tlp_state[slot] == ST_DISCARDED && !tlp_pulsed[slot] && cycle > tlp_pulse_due[slot]) begin
+        fail($sformatf("no sw_np_discard pulse for discarded request %0h", tlp_serial[slot]));
+        tlp_pulsed[slot] = 1;
+        np_pulse_ptr++;
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Reset
   // ==========================================================================
@@ -369,8 +590,9 @@ module lpm_port_agent
     reset_window = checks_on && (reset_low_run >= 3 ||
                    (reset_high_run >= 1 && reset_high_run <= 3 && last_low_run >= 4));
 
-    // every queued TLP is discarded
-    if (reset_low_run == 4) begin
+    // Every queued TLP is discarded. A reset of one cycle resets the
+    // partition too, so the model drops them at the first low sample.
+    if (reset_low_run == 1) begin
       for (int i = order_head; i < order_tail; i++) begin
         int slot;
         slot = order_list[i % SLOTS];
@@ -380,6 +602,8 @@ module lpm_port_agent
       order_head = order_tail;
       if (drive_active || tlp_state[drive_slot] == ST_PRESENTING)
         tlp_state[drive_slot] = ST_DISCARDED;
+      if (orphan_active)
+        tlp_state[orphan_slot] = ST_DISCARDED;
       queued_count = 0;
       eg_active = 0;
       hold_pending = 0;
@@ -409,11 +633,15 @@ module lpm_port_agent
       return;
     end
 
-    if (core_rst_n !== 1'b1 || reset_low_run > 0)
+    // A reset of one or two cycles shows at the outputs after the pin has
+    // risen, so dl_tl_reset may rise in the first cycles after it.
+    if (core_rst_n !== 1'b1 || reset_low_run > 0 || reset_high_run <= 4) begin
+      tl_reset_fell = 0;
       return;
+    end
 
     // control outputs known
-    if ($isunknown({sw_tlp_ready, sw_credit_init, sw_cr_hdr, sw_cr_data, dl_tlp_valid,
+    if ($isunknown({sw_tlp_ready, sw_credit_init, sw_cr_hdr, sw_cr_data, sw_np_discard, dl_tlp_valid,
                     dl_tl_reset, dl_l0s_req, dl_l1_accept, dl_l1_reject, dl_exit_req,
                     dl_l12_allow}))
       fail("control output unknown");
@@ -446,6 +674,21 @@ module lpm_port_agent
     sw_beat_taken = 0;
     if (sw_tlp_valid !== 1'b1 || sw_tlp_ready !== 1'b1 || reset_low_run > 0)
       return;
+    beats_taken++;
+
+    // a beat without sop outside a TLP: no row, no credit, no TLP
+    if (bus_stray) begin
+      sw_beat_taken = 1;
+      strays_taken++;
+      if (orphan_active) begin
+        orphan_beat++;
+        if (orphan_beat >= tlp_beats[orphan_slot])
+          orphan_active = 0;
+      end else begin
+        strays_offered++;
+      end
+      return;
+    end
     if (!drive_active) begin
       fail("beat accepted with no TLP in the driver");
       return;
@@ -453,9 +696,20 @@ module lpm_port_agent
     sw_beat_taken = 1;
 
     if (drive_beat == 0) begin
+      int class_code;
+      class_code = tlp_class[drive_slot];
       tlp_state[drive_slot] = ST_RECEIVING;
       order_list[order_tail % SLOTS] = drive_slot;
       order_tail++;
+      class_list[class_code][class_tail[class_code] % SLOTS] = drive_slot;
+      class_tail[class_code]++;
+      tlp_accepted[drive_slot] = cycle;
+      tlp_hdr_back[drive_slot] = -1;
+      tlp_data_back[drive_slot] = 0;
+      tlp_all_back[drive_slot] = -1;
+      tlp_shown[drive_slot] = 0;
+      tlp_pulsed[drive_slot] = 0;
+      tlp_pulse_due[drive_slot] = 0;
       if (queued_count == 0)
         busy_since = cycle;
       queued_count++;
@@ -470,6 +724,41 @@ module lpm_port_agent
     drive_beat++;
   endtask
 
+  // Rows of one class are read in acceptance order, so each credit names
+  // its TLP.
+  task automatic attribute_header(input int class_code);
+    int slot;
+    if (class_hdr_ptr[class_code] >= class_tail[class_code])
+      return;
+    slot = class_list[class_code][class_hdr_ptr[class_code] % SLOTS];
+    class_hdr_ptr[class_code]++;
+    if (tlp_state[slot] == ST_RECEIVING)
+      fail($sformatf("header credit of TLP %0h returned before its last beat was accepted",
+                     tlp_serial[slot]));
+    tlp_hdr_back[slot] = cycle;
+    if (tlp_data_back[slot] == payload_rows(slot))
+      tlp_all_back[slot] = cycle;
+  endtask
+
+  task automatic attribute_data(input int class_code);
+    int slot;
+    while (class_data_ptr[class_code] < class_tail[class_code] &&
+           payload_rows(class_list[class_code][class_data_ptr[class_code] % SLOTS]) == 0)
+      class_data_ptr[class_code]++;
+    if (class_data_ptr[class_code] >= class_tail[class_code])
+      return;
+    slot = class_list[class_code][class_data_ptr[class_code] % SLOTS];
+    if (tlp_state[slot] == ST_RECEIVING)
+      fail($sformatf("data credit of TLP %0h returned before its last beat was accepted",
+                     tlp_serial[slot]));
+    tlp_data_back[slot]++;
+    if (tlp_data_back[slot] == payload_rows(slot)) begin
+      class_data_ptr[class_code]++;
+      if (tlp_hdr_back[slot] >= 0)
+        tlp_all_back[slot] = cycle;
+    end
+  endtask
+
   task automatic sample_credits();
     if (!checks_on)
       return;
@@ -477,7 +766,13 @@ module lpm_port_agent
     if (sw_credit_init === 1'b1) begin
       if (sw_cr_hdr !== 3'd0 || sw_cr_data !== 3'd0)
         fail("credit returned while sw_credit_init is high");
+      hdr_returns = 0;
+      data_returns = 0;
+      np_pulse_ptr = class_tail[CLASS_NP];
       for (int c = 0; c < 3; c++) begin
+        class_hdr_ptr[c] = class_tail[c];
+        class_data_ptr[c] = class_tail[c];
+        class_res_ptr[c] = class_tail[c];
         hdr_out[c] = 0;
         data_out[c] = 0;
         hdr_returned[c] = 0;
@@ -506,13 +801,26 @@ module lpm_port_agent
     // lead are allowed.
     for (int c = 0; c < 3; c++) begin
       if (sw_cr_hdr[c]) begin
+        hdr_returns++;
+        attribute_header(c);
+      end
+      if (sw_cr_data[c]) begin
+        data_returns++;
+        attribute_data(c);
+      end
+    end
+    for (int c = 0; c < 3; c++) begin
+      bit steady;
+      steady = (class_res_ptr[c] >= class_tail[c]) ||
+               (last_low_edge < tlp_accepted[class_list[c][class_res_ptr[c] % SLOTS]]);
+      if (sw_cr_hdr[c]) begin
         hdr_out[c]--;
         hdr_returned[c]++;
         if (hdr_out[c] < 0) begin
           fail($sformatf("class %0d header credit returned that was never taken", c));
           hdr_out[c] = 0;
         end
-        if (hdr_returned[c] > hdr_presented[c] + 4)
+        if (steady && hdr_returned[c] > hdr_presented[c] + 4)
           fail($sformatf("class %0d header credit returned before its row was read", c));
       end
       if (sw_cr_data[c]) begin
@@ -522,7 +830,7 @@ module lpm_port_agent
           fail($sformatf("class %0d data credit returned that was never taken", c));
           data_out[c] = 0;
         end
-        if (data_returned[c] > data_presented[c] + 8)
+        if (steady && data_returned[c] > data_presented[c] + 8)
           fail($sformatf("class %0d data credit returned before its row was read", c));
       end
     end
@@ -576,7 +884,14 @@ module lpm_port_agent
     logic         eop;
     logic [1:0]   last_dw;
 
-    if (!checks_on || reset_window || reset_low_run > 0) begin
+    if (!checks_on || reset_window || reset_low_run > 0 || reset_high_run <= 4) begin
+      hold_pending = 0;
+      return;
+    end
+
+    // The data-link layer takes no beat at an edge that samples the link
+    // down, and sample_link has dropped the TLP that was being sent.
+    if (!link_now) begin
       hold_pending = 0;
       return;
     end
@@ -606,12 +921,21 @@ module lpm_port_agent
         hold_pending = 0;
         return;
       end
+      if (tlp_serial[slot] == serial && tlp_state[slot] == ST_DISCARDED) begin
+        fail($sformatf("TLP %0h sent after it was discarded", serial));
+        hold_pending = 0;
+        return;
+      end
       if (tlp_serial[slot] != serial || tlp_state[slot] != ST_QUEUED) begin
         fail($sformatf("TLP %0h sent that is not complete in the queue (state %0d)",
                        serial, (tlp_serial[slot] == serial) ? tlp_state[slot] : -1));
         hold_pending = 0;
         return;
       end
+      if (tlp_hdr_back[slot] >= 0 && tlp_hdr_back[slot] + PICK_SLACK < cycle &&
+          link_low_over(tlp_hdr_back[slot] - PICK_SLACK, tlp_hdr_back[slot] + PICK_SLACK))
+        fail($sformatf("TLP %0h picked while the link was down was sent", serial));
+      resolve_before_start(slot);
       if (tlp_complete[slot] >= cycle)
         fail($sformatf("TLP %0h released before its last beat was accepted", serial));
       check_order(slot);
@@ -636,6 +960,7 @@ module lpm_port_agent
                      tlp_serial[eg_slot], eg_beat, dl_tlp_data, dl_tlp_sop, dl_tlp_eop,
                      dl_tlp_last_dw, data, sop, eop, last_dw));
     if (eg_counted_beat != eg_beat) begin
+      tlp_shown[eg_slot] = eg_beat + 1;
       if (eg_beat == 0)
         hdr_presented[tlp_class[eg_slot]]++;
       else
@@ -661,8 +986,7 @@ module lpm_port_agent
       eg_active = 0;
       queued_count--;
       tlp_out++;
-      while (order_head < order_tail && tlp_state[order_list[order_head % SLOTS]] >= ST_DONE)
-        order_head++;
+      advance_heads(tlp_class[eg_slot]);
     end
   endtask
 
@@ -699,6 +1023,9 @@ module lpm_port_agent
       int  margin;
       slot = order_list[i % SLOTS];
       if (tlp_state[slot] != ST_RECEIVING && tlp_state[slot] != ST_QUEUED)
+        continue;
+      // already picked, in the egress pipeline or dropped
+      if (tlp_state[slot] == ST_QUEUED && tlp_hdr_back[slot] >= 0)
         continue;
       class_code = tlp_class[slot];
       if (found[class_code])
@@ -768,8 +1095,12 @@ module lpm_port_agent
     if (l0s && !l0s_prev) begin
       l0s_entries++;
       allowed = 0;
+      // a discard that the model resolved late leaves the port idle earlier
+      // than the model counts
       for (int k = 0; k < 6; k++)
-        if (idle_history[k] >= 1 && idle_history[k] >= threshold - 1)
+        if (idle_history[k] >= 1 && (idle_history[k] >= threshold - 1 ||
+            (cycle - late_discard_cycle < threshold + 8 &&
+             idle_history[k] >= threshold - 1 - IDLE_RESOLVE - PICK_SLACK)))
           allowed = 1;
       if (cfg_settled && !allowed)
         fail($sformatf("dl_l0s_req rose after %0d idle cycles (L0S_IDLE %0d)", idle_history[1], threshold));
@@ -1139,10 +1470,18 @@ module lpm_port_agent
     logic [1:0]   last_dw;
 
     if (core_rst_n !== 1'b1 || reset_low_run > 0 || !checks_on) begin
+      // The switch core is not reset with the block, so it may go on with
+      // the TLP that the reset cut off, from the beat it had reached.
+      if (resume_cut_tlp && drive_active && drive_beat > 0 && !orphan_active) begin
+        orphan_active = 1;
+        orphan_slot = drive_slot;
+        orphan_beat = drive_beat;
+      end
       if (drive_active && tlp_state[drive_slot] == ST_PRESENTING)
         tlp_state[drive_slot] = ST_DISCARDED;
       drive_active = 0;
       drive_uncommitted = 0;
+      bus_stray = 0;
       sw_tlp_valid <= 1'b0;
       return;
     end
@@ -1151,10 +1490,32 @@ module lpm_port_agent
     if (sw_tlp_valid && sw_tlp_ready !== 1'b1)
       return;
 
+    // remainder of a cut TLP, or a stray beat between TLPs
+    if (orphan_active || (!drive_active && strays_offered < stray_total)) begin
+      if (orphan_active) begin
+        expected_beat(orphan_slot, orphan_beat, data, sop, eop, last_dw);
+      end else begin
+        random_state = next_random(random_state);
+        data = {4{random_state}};
+        sop = 1'b0;
+        eop = random_state[7];
+        last_dw = random_state[9:8];
+      end
+      bus_stray = 1;
+      sw_tlp_valid   <= 1'b1;
+      sw_tlp_sop     <= 1'b0;
+      sw_tlp_eop     <= eop;
+      sw_tlp_last_dw <= last_dw;
+      sw_tlp_data    <= data;
+      return;
+    end
+    bus_stray = 0;
+
     if (!drive_active && desc_head != desc_tail && !ingress_hold)
       start_tlp();
 
-    if (drive_active && (gap_percent == 0 || random_below(100) >= gap_percent)) begin
+    if (drive_active && drive_beat != pause_at_beat &&
+        (gap_percent == 0 || random_below(100) >= gap_percent)) begin
       expected_beat(drive_slot, drive_beat, data, sop, eop, last_dw);
       sw_tlp_valid   <= 1'b1;
       sw_tlp_sop     <= sop;
@@ -1180,10 +1541,13 @@ module lpm_port_agent
       random_state = 32'h2545_F491 ^ (32'(PORT) << 24) ^ seed;
 
     sample_reset();
+    sample_link();
     sample_ingress();
     sample_credits();
+    sample_np_discard();
     queued_now = queued_count;
     sample_egress();
+    resolve_fronts();
     check_egress_busy();
     check_reset_outputs();
     check_l0s();

@@ -55,6 +55,7 @@ module lpm_tb;
   logic         sw_credit_init  [4];
   logic [2:0]   sw_cr_hdr       [4];
   logic [2:0]   sw_cr_data      [4];
+  logic         sw_np_discard   [4];
 
   logic         dl_tlp_valid    [4];
   logic         dl_tlp_ready    [4];
@@ -124,6 +125,7 @@ module lpm_tb;
     .sw0_credit_init (sw_credit_init[0]),
     .sw0_cr_hdr      (sw_cr_hdr[0]),
     .sw0_cr_data     (sw_cr_data[0]),
+    .sw0_np_discard  (sw_np_discard[0]),
     .sw1_tlp_valid   (sw_tlp_valid[1]),
     .sw1_tlp_ready   (sw_tlp_ready[1]),
     .sw1_tlp_sop     (sw_tlp_sop[1]),
@@ -133,6 +135,7 @@ module lpm_tb;
     .sw1_credit_init (sw_credit_init[1]),
     .sw1_cr_hdr      (sw_cr_hdr[1]),
     .sw1_cr_data     (sw_cr_data[1]),
+    .sw1_np_discard  (sw_np_discard[1]),
     .sw2_tlp_valid   (sw_tlp_valid[2]),
     .sw2_tlp_ready   (sw_tlp_ready[2]),
     .sw2_tlp_sop     (sw_tlp_sop[2]),
@@ -142,6 +145,7 @@ module lpm_tb;
     .sw2_credit_init (sw_credit_init[2]),
     .sw2_cr_hdr      (sw_cr_hdr[2]),
     .sw2_cr_data     (sw_cr_data[2]),
+    .sw2_np_discard  (sw_np_discard[2]),
     .sw3_tlp_valid   (sw_tlp_valid[3]),
     .sw3_tlp_ready   (sw_tlp_ready[3]),
     .sw3_tlp_sop     (sw_tlp_sop[3]),
@@ -151,6 +155,7 @@ module lpm_tb;
     .sw3_credit_init (sw_credit_init[3]),
     .sw3_cr_hdr      (sw_cr_hdr[3]),
     .sw3_cr_data     (sw_cr_data[3]),
+    .sw3_np_discard  (sw_np_discard[3]),
     .dl0_tlp_valid   (dl_tlp_valid[0]),
     .dl0_tlp_ready   (dl_tlp_ready[0]),
     .dl0_tlp_sop     (dl_tlp_sop[0]),
@@ -285,6 +290,9 @@ module lpm_tb;
   int          l1_exit_delay   [4];
   int          gap_percent     [4];
   logic        ingress_hold    [4];
+  int          pause_at_beat   [4];
+  logic        resume_cut_tlp  [4];
+  int          stray_total     [4];
   logic        up_sleep_enable = 1;
   int          up_exit_delay = 8;
 
@@ -311,6 +319,12 @@ module lpm_tb;
   int          l1_rejects   [4];
   int          l0s_entries  [4];
   int          exit_worst   [4];
+  int          discarded    [4];
+  int          np_pulses    [4];
+  int          strays_taken [4];
+  int          beats_taken  [4];
+  int          hdr_returns  [4];
+  int          data_returns [4];
   int          agent_errors [4];
   int          spine_errors;
   int          ahb_errors;
@@ -332,6 +346,7 @@ module lpm_tb;
       .sw_credit_init  (sw_credit_init[n]),
       .sw_cr_hdr       (sw_cr_hdr[n]),
       .sw_cr_data      (sw_cr_data[n]),
+      .sw_np_discard   (sw_np_discard[n]),
       .dl_tlp_valid    (dl_tlp_valid[n]),
       .dl_tlp_ready    (dl_tlp_ready[n]),
       .dl_tlp_sop      (dl_tlp_sop[n]),
@@ -365,6 +380,9 @@ module lpm_tb;
       .l1_exit_delay   (l1_exit_delay[n]),
       .gap_percent     (gap_percent[n]),
       .ingress_hold    (ingress_hold[n]),
+      .pause_at_beat   (pause_at_beat[n]),
+      .resume_cut_tlp  (resume_cut_tlp[n]),
+      .stray_total     (stray_total[n]),
       .cfg_settled     (cfg_settled),
       .cfg_l0s_en      (cfg_l0s_en[n]),
       .cfg_l0s_idle    (cfg_l0s_idle[n]),
@@ -379,6 +397,12 @@ module lpm_tb;
       .l1_rejects      (l1_rejects[n]),
       .l0s_entries     (l0s_entries[n]),
       .exit_worst      (exit_worst[n]),
+      .discarded       (discarded[n]),
+      .np_pulses       (np_pulses[n]),
+      .strays_taken    (strays_taken[n]),
+      .beats_taken     (beats_taken[n]),
+      .hdr_returns     (hdr_returns[n]),
+      .data_returns    (data_returns[n]),
       .errors          (agent_errors[n])
     );
   end
@@ -681,6 +705,8 @@ module lpm_tb;
     l1_exit_delay[port] = 10;
     gap_percent[port] = 0;
     ingress_hold[port] = 0;
+    pause_at_beat[port] = -1;
+    resume_cut_tlp[port] = 0;
     dl_ltr_valid[port] = 0;
     dl_ltr_value[port] = 0;
     dl_ltr_scale[port] = 0;
@@ -1362,12 +1388,14 @@ module lpm_tb;
     end
     drain("random back-pressure", 20000);
 
-    // one-beat TLPs of one class, queued while the link is down, leave at
-    // one a cycle once it is up
+    // one-beat TLPs of one class, held back by header credits, leave at one
+    // a cycle once granted
     for (int c = 0; c < 3; c++)
       full_rate_burst(kinds[c], 16, c);
   endtask
 
+  // TLPs queued while the link is down are discarded, so the burst is held
+  // back by the partner's header credits instead and released by one grant.
   task automatic full_rate_burst(input int kind, input int count, input int class_code);
     int first_beats [4];
     int started [4];
@@ -1375,15 +1403,19 @@ module lpm_tb;
 
     for (int p = 0; p < 4; p++) begin
       partner_defaults(p);
-      link_enable[p] = 0;
+      credit_window[p][2 * class_code] = 0;
+      credit_start[p][2 * class_code] = 0;
     end
-    wait_cycles(8);
+    retrain_all();
     for (int p = 0; p < 4; p++)
       for (int k = 0; k < count; k++)
         send(p, kind, 0, 1'(urand(2)), 1'(urand(2)), ID_A);
     wait_accepted($sformatf("full rate, class %0d", class_code));
+    wait_cycles(20);
     for (int p = 0; p < 4; p++) begin
-      link_enable[p] = 1;
+      if (dl_tlp_valid[p] !== 1'b0)
+        fail($sformatf("full rate, class %0d: port %0d sent without header credits", class_code, p));
+      grant(p, 2 * class_code, count);
       started[p] = -1;
     end
 
@@ -1404,7 +1436,9 @@ module lpm_tb;
       end
     end
     if (done < 4)
-      fail($sformatf("full rate, class %0d: a port sent nothing after link up", class_code));
+      fail($sformatf("full rate, class %0d: a port sent nothing after the grant", class_code));
+    for (int p = 0; p < 4; p++)
+      partner_defaults(p);
     drain($sformatf("full rate, class %0d", class_code));
   endtask
 
@@ -2240,7 +2274,8 @@ module lpm_tb;
     bring_up();
     for (int round = 0; round < 4; round++) begin
       int port;
-      int waited;
+      int discard_base;
+      int out_base;
       port = round;
 
       for (int p = 0; p < 4; p++)
@@ -2248,32 +2283,43 @@ module lpm_tb;
           send_random(p);
       wait_cycles(150 + 50 * round);
 
-      // partner stops granting; drop the link once egress is quiet
-      credit_freeze[port] = 6'h3F;
-      waited = 0;
-      while (dl_tlp_valid[port] === 1'b1 || waited < 20) begin
-        waited = (dl_tlp_valid[port] === 1'b1) ? 0 : waited + 1;
-        wait_cycles(1);
-      end
+      // drop the link in mid-traffic, and send into the dead link
+      discard_base = discarded[port];
+      ready_percent[port] = 60;
+      wait_cycles(7 * round);
       link_enable[port] = 0;
+      wait_cycles(2);
+      out_base = tlp_out[port];
       for (int k = 0; k < 20; k++)
         send_random(port);
-      wait_cycles(100);
+      wait_cycles(1000);
+      if (tlp_out[port] != out_base)
+        fail($sformatf("link down on port %0d: %0d TLPs sent while the link was down", port,
+                       tlp_out[port] - out_base));
+      if (queued[port] != 0 || credits_out[port] != 0)
+        fail($sformatf("link down on port %0d: %0d TLPs and %0d credits still held after 1,000 cycles",
+                       port, queued[port], credits_out[port]));
+      if (discarded[port] - discard_base < 20)
+        fail($sformatf("link down on port %0d: only %0d TLPs discarded", port,
+                       discarded[port] - discard_base));
 
       // retrain with small windows that open slowly
+      ready_percent[port] = 100;
       for (int t = 0; t < 6; t++) begin
         credit_start[port][t] = (t % 2 == 0) ? 2 : 9;
         credit_window[port][t] = (t % 2 == 0) ? 3 : 40;
         credit_step[port][t] = 4;
       end
-      credit_freeze[port] = 0;
       credit_infinite[port] = (round == 3) ? 6'b100010 : 6'b000000;
       link_enable[port] = 1;
+      wait_links("retrain");
+      for (int k = 0; k < 12; k++)
+        send_random(port);
       drain($sformatf("link down on port %0d", port), 20000);
       partner_defaults(port);
     end
 
-    // link lost while every port is asleep
+    // link lost while every port is asleep: what waits for it is discarded
     all_to_l1("link down in L1");
     link_enable[1] = 0;
     wait_cycles(30);
@@ -2352,12 +2398,450 @@ module lpm_tb;
   endtask
 
   // ==========================================================================
+  // credit_init: credit reload after a core reset, TLPs into a training link
+  // ==========================================================================
+
+  // TLPs picked while the link is down are discarded, so a switch core that
+  // spends its whole reloaded count on a link held in training gets every
+  // credit back and none of those TLPs is sent. A second batch after link up
+  // must then come out whole and in order, so no row was left stale.
+  task automatic test_credit_init();
+    int out_base [4];
+    int discard_base [4];
+    int pulse_base [4];
+    int offered [4];
+    int first_taken [4];
+    int taken [4];
+    int sent;
+    int gone;
+
+    bring_up();
+    for (int p = 0; p < 2; p++)
+      link_enable[p] = 0;
+
+    // posted headers waiting on every port from the end of reset
+    @(negedge core_clk);
+    #(period_ns / 4.0);
+    core_rst_n = 0;
+    wait_cycles(6);
+    for (int p = 0; p < 4; p++) begin
+      out_base[p] = tlp_out[p];
+      discard_base[p] = discarded[p];
+      pulse_base[p] = np_pulses[p];
+      offered[p] = 0;
+      first_taken[p] = -1;
+      taken[p] = 0;
+      for (int k = 0; k < 64; k++)
+        send(p, K_MSG, 0);
+    end
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 16; k++) begin
+        send(p, K_MRD, 0);
+        send(p, K_CPL, 0);
+      end
+    unsettle();
+    #(period_ns / 4.0);
+    core_rst_n = 1;
+
+    // pins as the next edge samples them
+    for (int step = 0; step < 120; step++) begin
+      @(negedge core_clk);
+      for (int p = 0; p < 4; p++) begin
+        if (sw_credit_init[p] === 1'b1) begin
+          if (sw_tlp_valid[p] === 1'b1)
+            offered[p]++;
+          if (sw_tlp_ready[p] !== 1'b0)
+            fail($sformatf("credit_init: port %0d sw_tlp_ready %b with sw_credit_init high", p,
+                           sw_tlp_ready[p]));
+        end
+        if (sw_tlp_valid[p] === 1'b1 && sw_tlp_ready[p] === 1'b1) begin
+          if (sw_credit_init[p] !== 1'b0)
+            fail($sformatf("credit_init: port %0d beat taken with sw_credit_init high", p));
+          if (first_taken[p] < 0)
+            first_taken[p] = step;
+          taken[p]++;
+          if (taken[p] == 64 && step != first_taken[p] + 63)
+            fail($sformatf("credit_init: port %0d took 64 posted headers in %0d cycles", p,
+                           step - first_taken[p] + 1));
+        end
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (offered[p] == 0)
+        fail($sformatf("credit_init: port %0d offered no beat while sw_credit_init was high", p));
+      if (first_taken[p] < 0)
+        fail($sformatf("credit_init: port %0d took no beat after the reset", p));
+    end
+
+    // a link held in training: everything discarded, every credit back
+    wait_cycles(1000);
+    for (int p = 0; p < 2; p++) begin
+      if (dl_link_up[p] !== 1'b0 || dl_pm_state[p] != 3'd6)
+        fail($sformatf("credit_init: port %0d link left training", p));
+      if (tlp_out[p] != out_base[p])
+        fail($sformatf("credit_init: port %0d sent %0d TLPs into a training link", p,
+                       tlp_out[p] - out_base[p]));
+      if (discarded[p] - discard_base[p] != 96 || queued[p] != 0)
+        fail($sformatf("credit_init: port %0d discarded %0d of 96 TLPs, %0d still queued", p,
+                       discarded[p] - discard_base[p], queued[p]));
+      if (hdr_returns[p] != 96 || data_returns[p] != 0 || credits_out[p] != 0)
+        fail($sformatf("credit_init: port %0d returned %0d header and %0d data credits, %0d owed",
+                       p, hdr_returns[p], data_returns[p], credits_out[p]));
+      if (np_pulses[p] - pulse_base[p] != 16)
+        fail($sformatf("credit_init: port %0d gave %0d np_discard pulses for 16 requests", p,
+                       np_pulses[p] - pulse_base[p]));
+    end
+
+    // links that trained during the burst: each TLP sent whole or discarded
+    drain("credit_init, training links");
+    for (int p = 2; p < 4; p++) begin
+      sent = tlp_out[p] - out_base[p];
+      gone = discarded[p] - discard_base[p];
+      if (sent + gone != 64)
+        fail($sformatf("credit_init: port %0d sent %0d and discarded %0d of 64", p, sent, gone));
+      $display("credit_init: port %0d sent %0d, discarded %0d", p, sent, gone);
+    end
+
+    // the reloaded counts again, into a live link
+    for (int p = 0; p < 2; p++)
+      link_enable[p] = 1;
+    wait_links("credit_init");
+    for (int p = 0; p < 4; p++) begin
+      out_base[p] = tlp_out[p];
+      discard_base[p] = discarded[p];
+      for (int k = 0; k < 16; k++)
+        send(p, K_MWR, 8, 0, 0, ID_B);
+      for (int k = 0; k < 48; k++)
+        send(p, K_MSG, 0);
+      for (int k = 0; k < 16; k++) begin
+        send(p, K_MRD, 0);
+        send(p, K_CPLD, 24, 0, 0, ID_C);
+      end
+    end
+    drain("credit_init, live links");
+    for (int p = 0; p < 4; p++)
+      if (tlp_out[p] - out_base[p] != 96 || discarded[p] != discard_base[p])
+        fail($sformatf("credit_init: port %0d sent %0d of 96 after link up, discarded %0d", p,
+                       tlp_out[p] - out_base[p], discarded[p] - discard_base[p]));
+  endtask
+
+  // ==========================================================================
+  // short_resets: resets of one or two cycles in a handshake transfer
+  // ==========================================================================
+
+  task automatic core_pulse(input int width);
+    @(negedge core_clk);
+    #(period_ns / 4.0);
+    core_rst_n = 0;
+    wait_cycles(width);
+    #(period_ns / 4.0);
+    core_rst_n = 1;
+    unsettle();
+  endtask
+
+  task automatic test_short_resets();
+    int in_base [4];
+    int out_base [4];
+    int accept_base [4];
+    int reject_base [4];
+    int l0s_base [4];
+
+    bring_up();
+    for (int p = 0; p < 4; p++)
+      reg_write(port_reg(p, REG_PCTRL), 32'h2);
+    wait_settled();
+
+    // Core side. A reset of six cycles, started on a fabric edge, fixes the
+    // handshake's timing. The status sender's first request then rises 18
+    // or more cycles after the release and is held until the acknowledge
+    // has crossed back, about 12 cycles later, so delays of 18 to 33 place
+    // the short reset over that request at each of the four core edges in a
+    // fabric period. L0S_EN is clear, so a lost resynchronization word shows
+    // as an L0s request once the 2 us have passed.
+    for (int width = 1; width <= 2; width++)
+      for (int delay = 18; delay <= 33; delay++) begin
+        @(posedge fabric_clk);
+        pulse_core_reset(6);
+        wait_cycles(delay - 1);
+        core_pulse(width);
+        for (int p = 0; p < 4; p++) begin
+          in_base[p] = tlp_in[p];
+          out_base[p] = tlp_out[p];
+          accept_base[p] = l1_accepts[p];
+          reject_base[p] = l1_rejects[p];
+          l0s_base[p] = l0s_entries[p];
+          send_random(p);
+          send_random(p);
+        end
+        drain($sformatf("core reset of %0d at %0d", width, delay), 2000);
+        wait_settled();
+        check_counters(in_base, out_base, accept_base, reject_base, l0s_base);
+        check_status($sformatf("core reset of %0d at %0d", width, delay));
+        for (int p = 0; p < 4; p++)
+          if (dl_l0s_req[p] !== 1'b0)
+            fail($sformatf("core reset of %0d at %0d: port %0d runs L0S_EN set", width, delay, p));
+      end
+
+    // Fabric side. The written word's request rises within two fabric edges
+    // of the data phase and the core samples it within two core edges, so
+    // resets 0 to 3 fabric cycles after the write meet it held and sampled.
+    for (int width = 1; width <= 2; width++)
+      for (int delay = 0; delay <= 3; delay++) begin
+        int port;
+        port = (4 * width + delay) % 4;
+        reg_write(port_reg(port, REG_PCTRL), 32'h0);
+        repeat (delay) @(negedge fabric_clk);
+        fabric_rst_n = 0;
+        repeat (width) @(negedge fabric_clk);
+        fabric_rst_n = 1;
+        shadow_reset();
+        unsettle();
+
+        // reset values arrive: L0S_EN set again on every port
+        wait_settled();
+        wait_cycles(300);
+        for (int p = 0; p < 4; p++)
+          if (dl_l0s_req[p] !== 1'b1)
+            fail($sformatf("fabric reset of %0d at %0d: port %0d not in L0s with the reset values",
+                           width, delay, p));
+        check_all_registers("after a short fabric reset");
+
+        // and a later write arrives
+        for (int p = 0; p < 4; p++)
+          reg_write(port_reg(p, REG_PCTRL), 32'h2);
+        wait_settled();
+        for (int p = 0; p < 4; p++)
+          if (dl_l0s_req[p] !== 1'b0)
+            fail($sformatf("fabric reset of %0d at %0d: port %0d write after the reset not run",
+                           width, delay, p));
+        for (int p = 0; p < 4; p++)
+          reg_check(port_reg(p, REG_TLPCNT), {16'(tlp_out[p] - out_base[p]),
+                                              16'(tlp_in[p] - in_base[p])});
+      end
+  endtask
+
+  // ==========================================================================
+  // link_drop: link lost inside a TLP, during a drain, and at its end
+  // ==========================================================================
+
+  // Port 3 drops its link with 32 one-beat TLPs queued and enables it again
+  // raise steps later.
+  task automatic drop_and_raise(input int raise, output int gone, output int rise_cycle);
+    int out_base;
+    int discard_base;
+
+    ready_percent[3] = 0;
+    for (int k = 0; k < 32; k++)
+      send(3, (k % 3 == 0) ? K_MRD : K_MSG, 0, 0, 0, ID_A);
+    wait_accepted("link up at the last discard");
+    out_base = tlp_out[3];
+    discard_base = discarded[3];
+    link_enable[3] = 0;
+    wait_cycles(1);
+    ready_percent[3] = 100;
+    rise_cycle = -1;
+    for (int step = 0; step < 100; step++) begin
+      if (step == raise)
+        link_enable[3] = 1;
+      @(negedge core_clk);
+      if (rise_cycle < 0 && dl_link_up[3] === 1'b1)
+        rise_cycle = step;
+    end
+    link_enable[3] = 1;
+    drain($sformatf("link raised at step %0d", raise));
+    gone = discarded[3] - discard_base;
+    if (tlp_out[3] - out_base + gone != 32)
+      fail($sformatf("link raised at step %0d: %0d sent and %0d discarded of 32", raise,
+                     tlp_out[3] - out_base, discarded[3] - discard_base));
+  endtask
+
+  task automatic test_link_drop();
+    int out_base;
+    int discard_base;
+    int pulse_base;
+    int beat_base;
+    int gone;
+    int rise_cycle;
+    bit split_seen;
+    bit all_seen;
+    int waited;
+
+    bring_up();
+
+    // Port 2 has sent 10 beats of a 33-beat write when its link drops
+    ready_percent[2] = 0;
+    send(2, K_MWR, 128, 0, 0, ID_A);
+    for (int k = 0; k < 6; k++) begin
+      send(2, K_MRD, 0, 0, 0, ID_B);
+      send(2, (k % 2 == 0) ? K_CPLD : K_MSG, 8, 0, 0, ID_C);
+    end
+    send(2, K_MWR, 16, 0, 0, ID_D);
+    wait_accepted("link drop");
+    out_base = tlp_out[2];
+    discard_base = discarded[2];
+    pulse_base = np_pulses[2];
+    beat_base = egress_beats[2];
+    ready_percent[2] = 100;
+    waited = 0;
+    while (egress_beats[2] - beat_base < 9 && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    link_enable[2] = 0;
+    wait_cycles(1000);
+    if (egress_beats[2] - beat_base != 10)
+      fail($sformatf("link drop: %0d beats sent, expected 10", egress_beats[2] - beat_base));
+    if (tlp_out[2] != out_base)
+      fail("link drop: a TLP was sent whole");
+    if (discarded[2] - discard_base != 14 || queued[2] != 0 || credits_out[2] != 0)
+      fail($sformatf("link drop: %0d of 14 discarded, %0d queued, %0d credits owed",
+                     discarded[2] - discard_base, queued[2], credits_out[2]));
+    if (np_pulses[2] - pulse_base != 6)
+      fail($sformatf("link drop: %0d np_discard pulses for 6 requests", np_pulses[2] - pulse_base));
+
+    // the first TLP after link up starts with sop and is whole
+    link_enable[2] = 1;
+    wait_links("link drop");
+    out_base = tlp_out[2];
+    send(2, K_MWR, 128, 0, 0, ID_A);
+    send(2, K_MRD, 0, 0, 0, ID_B);
+    send(2, K_CPLD, 5, 0, 0, ID_C);
+    drain("after link drop");
+    if (tlp_out[2] - out_base != 3)
+      fail($sformatf("link drop: %0d of 3 TLPs sent after link up", tlp_out[2] - out_base));
+
+    // Link down again during the drain, with TLPs arriving while it drains
+    for (int round = 0; round < 3; round++) begin
+      ready_percent[1] = 0;
+      for (int k = 0; k < 40; k++)
+        case (k % 4)
+          0:       send(1, K_MRD, 0);
+          1:       send(1, K_MSG, 0);
+          2:       send(1, K_MWR, 4 + round);
+          default: send(1, K_CPLD, 3);
+        endcase
+      wait_accepted("drain");
+      ready_percent[1] = 100;
+      wait_cycles(3 + 5 * round);
+      link_enable[1] = 0;
+      for (int k = 0; k < 10; k++)
+        send(1, (k % 2 == 0) ? K_MRD : K_MWR, 2);
+      wait_cycles(12 + 4 * round);
+      if (round < 2) begin
+        link_enable[1] = 1;
+        wait_cycles(22 + 3 * round);
+        link_enable[1] = 0;
+        for (int k = 0; k < 6; k++)
+          send(1, (k % 2 == 0) ? K_CPL : K_MRD, 0);
+      end
+      wait_cycles(40);
+      link_enable[1] = 1;
+      drain($sformatf("link down during a drain, round %0d", round), 6000);
+    end
+
+    // Link up in the cycle that the last queued TLP is discarded. The rise
+    // is moved one cycle at a time from inside the drain to past its end,
+    // so one pass has it on the cycle of the last discard: the sweep must
+    // contain both a pass that sends some of the 32 and one that discards
+    // them all.
+    split_seen = 0;
+    all_seen = 0;
+    for (int raise = 0; raise <= 30; raise++) begin
+      drop_and_raise(raise, gone, rise_cycle);
+      $display("link raised at step %0d: up at %0d, %0d of 32 discarded", raise, rise_cycle, gone);
+      if (gone > 0 && gone < 32)
+        split_seen = 1;
+      if (gone == 32 && rise_cycle >= 0)
+        all_seen = 1;
+    end
+    if (!split_seen || !all_seen)
+      fail("link up never met the end of the drain");
+  endtask
+
+  // ==========================================================================
+  // reset_mid_tlp: core reset inside a TLP, the switch core goes on with it
+  // ==========================================================================
+
+  task automatic test_reset_mid_tlp();
+    int beat_base [4];
+    int stray_base [4];
+    int out_base [4];
+    int waited;
+
+    bring_up();
+
+    // a 33-beat write stopped after 10 beats
+    for (int p = 0; p < 4; p++) begin
+      pause_at_beat[p] = 10;
+      resume_cut_tlp[p] = 1;
+      beat_base[p] = beats_taken[p];
+      send(p, K_MWR, 128, 0, 0, ID_A);
+    end
+    waited = 0;
+    while ((beats_taken[0] - beat_base[0] < 10 || beats_taken[1] - beat_base[1] < 10 ||
+            beats_taken[2] - beat_base[2] < 10 || beats_taken[3] - beat_base[3] < 10) &&
+           waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(3);
+    for (int p = 0; p < 4; p++)
+      stray_base[p] = strays_taken[p];
+
+    // the reset, then beats 11 to 33 without sop
+    pulse_core_reset(4);
+    for (int p = 0; p < 4; p++)
+      pause_at_beat[p] = -1;
+    wait_links("reset inside a TLP");
+    wait_cycles(20);
+    for (int p = 0; p < 4; p++) begin
+      resume_cut_tlp[p] = 0;
+      if (strays_taken[p] - stray_base[p] != 23)
+        fail($sformatf("reset inside a TLP: port %0d took %0d of the 23 remaining beats", p,
+                       strays_taken[p] - stray_base[p]));
+      if (queued[p] != 0 || hdr_returns[p] != 0 || data_returns[p] != 0 || dl_tlp_valid[p] !== 1'b0)
+        fail($sformatf("reset inside a TLP: port %0d made a TLP of the remainder", p));
+      out_base[p] = tlp_out[p];
+    end
+
+    // normal traffic, with stray beats between TLPs
+    for (int p = 0; p < 4; p++) begin
+      send(p, K_MWR, 16, 0, 0, ID_A);
+      send(p, K_MRD, 0, 0, 0, ID_B);
+      send(p, K_CPLD, 8, 0, 0, ID_C);
+      send(p, K_MSG, 0, 0, 0, ID_D);
+      send(p, K_MWR, 1, 0, 0, ID_A);
+    end
+    drain("after the remainder");
+    for (int p = 0; p < 4; p++) begin
+      stray_base[p] = strays_taken[p];
+      stray_total[p] += 3 + p;
+    end
+    wait_cycles(20);
+    for (int p = 0; p < 4; p++)
+      send(p, K_CPL, 0, 0, 0, ID_C);
+    drain("after stray beats");
+    for (int p = 0; p < 4; p++) begin
+      if (strays_taken[p] - stray_base[p] != 3 + p)
+        fail($sformatf("stray beats: port %0d took %0d of %0d", p, strays_taken[p] - stray_base[p],
+                       3 + p));
+      if (tlp_out[p] - out_base[p] != 6)
+        fail($sformatf("reset inside a TLP: port %0d sent %0d of 6 TLPs", p, tlp_out[p] - out_base[p]));
+      if (hdr_returns[p] != 6 || data_returns[p] != 7)
+        fail($sformatf("reset inside a TLP: port %0d returned %0d header and %0d data credits, expected 6 and 7",
+                       p, hdr_returns[p], data_returns[p]));
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
   initial begin
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
+      stray_total[p] = 0;
       partner_defaults(p);
+    end
     shadow_reset();
     wait_cycles(1);
     case (test_name)
@@ -2367,9 +2851,19 @@ module lpm_tb;
       "power":        test_power();
       "pair":         test_pair();
       "registers":    test_registers();
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "link_down":    test_link_down();
+      "core_reset": begin
+        test_core_reset();
+        test_credit_init();
+        test_reset_mid_tlp();
+      end
+      "fabric_reset": begin
+        test_fabric_reset();
+        test_short_resets();
+      end
+      "link_down": begin
+        test_link_down();
+        test_link_drop();
+      end
       "long_idle":    test_long_idle();
       "random":       test_random();
       default:        fail($sformatf("unknown test %s", test_name));

@@ -24,18 +24,22 @@ module lpm_xcheck_tb;
     wire        sw0_credit_init;
     wire [2:0]  sw0_cr_hdr;
     wire [2:0]  sw0_cr_data;
+    wire        sw0_np_discard;
     wire        sw1_tlp_ready;
     wire        sw1_credit_init;
     wire [2:0]  sw1_cr_hdr;
     wire [2:0]  sw1_cr_data;
+    wire        sw1_np_discard;
     wire        sw2_tlp_ready;
     wire        sw2_credit_init;
     wire [2:0]  sw2_cr_hdr;
     wire [2:0]  sw2_cr_data;
+    wire        sw2_np_discard;
     wire        sw3_tlp_ready;
     wire        sw3_credit_init;
     wire [2:0]  sw3_cr_hdr;
     wire [2:0]  sw3_cr_data;
+    wire        sw3_np_discard;
     wire        dl0_tlp_valid;
     wire        dl0_tlp_sop;
     wire        dl0_tlp_eop;
@@ -111,6 +115,7 @@ module lpm_xcheck_tb;
         .sw0_credit_init (sw0_credit_init),
         .sw0_cr_hdr      (sw0_cr_hdr),
         .sw0_cr_data     (sw0_cr_data),
+        .sw0_np_discard  (sw0_np_discard),
         .sw1_tlp_valid   (1'b0),
         .sw1_tlp_ready   (sw1_tlp_ready),
         .sw1_tlp_sop     (1'b0),
@@ -120,6 +125,7 @@ module lpm_xcheck_tb;
         .sw1_credit_init (sw1_credit_init),
         .sw1_cr_hdr      (sw1_cr_hdr),
         .sw1_cr_data     (sw1_cr_data),
+        .sw1_np_discard  (sw1_np_discard),
         .sw2_tlp_valid   (1'b0),
         .sw2_tlp_ready   (sw2_tlp_ready),
         .sw2_tlp_sop     (1'b0),
@@ -129,6 +135,7 @@ module lpm_xcheck_tb;
         .sw2_credit_init (sw2_credit_init),
         .sw2_cr_hdr      (sw2_cr_hdr),
         .sw2_cr_data     (sw2_cr_data),
+        .sw2_np_discard  (sw2_np_discard),
         .sw3_tlp_valid   (1'b0),
         .sw3_tlp_ready   (sw3_tlp_ready),
         .sw3_tlp_sop     (1'b0),
@@ -138,6 +145,7 @@ module lpm_xcheck_tb;
         .sw3_credit_init (sw3_credit_init),
         .sw3_cr_hdr      (sw3_cr_hdr),
         .sw3_cr_data     (sw3_cr_data),
+        .sw3_np_discard  (sw3_np_discard),
         .dl0_tlp_valid   (dl0_tlp_valid),
         .dl0_tlp_ready   (1'b0),
         .dl0_tlp_sop     (dl0_tlp_sop),
@@ -280,18 +288,22 @@ module lpm_xcheck_tb;
             check_known("sw0_credit_init", ^sw0_credit_init === 1'bx);
             check_known("sw0_cr_hdr", ^sw0_cr_hdr === 1'bx);
             check_known("sw0_cr_data", ^sw0_cr_data === 1'bx);
+            check_known("sw0_np_discard", ^sw0_np_discard === 1'bx);
             check_known("sw1_tlp_ready", ^sw1_tlp_ready === 1'bx);
             check_known("sw1_credit_init", ^sw1_credit_init === 1'bx);
             check_known("sw1_cr_hdr", ^sw1_cr_hdr === 1'bx);
             check_known("sw1_cr_data", ^sw1_cr_data === 1'bx);
+            check_known("sw1_np_discard", ^sw1_np_discard === 1'bx);
             check_known("sw2_tlp_ready", ^sw2_tlp_ready === 1'bx);
             check_known("sw2_credit_init", ^sw2_credit_init === 1'bx);
             check_known("sw2_cr_hdr", ^sw2_cr_hdr === 1'bx);
             check_known("sw2_cr_data", ^sw2_cr_data === 1'bx);
+            check_known("sw2_np_discard", ^sw2_np_discard === 1'bx);
             check_known("sw3_tlp_ready", ^sw3_tlp_ready === 1'bx);
             check_known("sw3_credit_init", ^sw3_credit_init === 1'bx);
             check_known("sw3_cr_hdr", ^sw3_cr_hdr === 1'bx);
             check_known("sw3_cr_data", ^sw3_cr_data === 1'bx);
+            check_known("sw3_np_discard", ^sw3_np_discard === 1'bx);
             check_known("dl0_tlp_valid", ^dl0_tlp_valid === 1'bx);
             check_known("dl0_tlp_sop", ^dl0_tlp_sop === 1'bx);
             check_known("dl0_tlp_eop", ^dl0_tlp_eop === 1'bx);
