@@ -15,7 +15,7 @@ limits, errors and mode changes, and for its budgets, by readers who had no
 part in it and were given only the requirements and the plan. Each finding
 below is a case that fails under the plan as first written. The table gives
 the fix now in the specification and the bench run (``test=NAME``) or flow run
-that covers it.
+that covers it, with the directed case inside that run in parentheses.
 
 ===== ============================================ ========= ============================================ ==============================
 No.   Failing case                                 Severity  Fix                                          Covered by
@@ -64,25 +64,25 @@ S2    The pair's L1.2 rule is open: one port may   serious   Each port sends a r
       stop the shared reference clock under its              is allowed only while both are ready, and
       partner's active link, or neither enters               both ports drop it on one edge when either
       first                                                  exits or stops being ready
-S3    A beat taken in the cycle after reset while  serious   Already handled: ready is low in every cycle test=credit_init
+S3    A beat taken in the cycle after reset while  serious   Already handled: ready is low in every cycle test=core_reset (credit_init)
       ``sw<n>_credit_init`` is still high is lost            with ``credit_init`` high, at the partition
       to the reload, so a queue can be overrun by            and at the spine's pins, so the first beat
       one TLP                                                is charged against the reloaded counts
-S4    A status request cut off by a short core     serious   Already handled in the RTL (16 core cycles   test=short_resets
+S4    A status request cut off by a short core     serious   Already handled in the RTL (16 core cycles   test=fabric_reset (short_resets)
       reset: a late acknowledge of the old                   of low acknowledge before a status request,
       transfer answers the new request, and the              2 fabric cycles before a configuration
       word is lost                                           request). The minimum per direction is now
                                                              derived in the specification, and the plan
                                                              and interface agree with the RTL
-S5    Link down without a reset: a TLP cut off at  serious   Fixed after freeze: the TLP being sent is    test=link_drop,
-      beat 10 resumes at beat 11 after                       abandoned, queued and arriving TLPs are read test=link_down
+S5    Link down without a reset: a TLP cut off at  serious   Fixed after freeze: the TLP being sent is    test=link_down (link_drop)
+      beat 10 resumes at beat 11 after                       abandoned, queued and arriving TLPs are read
       retraining, queued TLPs go to the next                 out at one row a cycle and discarded with
       device, and with the link down no credits              their credits returned, each discarded
       return                                                 non-posted request pulses
                                                              ``sw<n>_np_discard`` for the switch core's
                                                              Unsupported Request, and the first TLP after
                                                              link up starts with ``sop``
-S6    A core reset in mid-TLP: the remaining beats serious   Fixed after freeze: the ingress takes and    test=reset_mid_tlp
+S6    A core reset in mid-TLP: the remaining beats serious   Fixed after freeze: the ingress takes and    test=core_reset (reset_mid_tlp)
       arrive without ``sop`` and are taken as a              drops every beat without ``sop`` while no
       header or as payload of no TLP                         TLP is open, writing no row and returning
                                                              no credit. The spine's wake bit takes only
