@@ -119,19 +119,26 @@ $(PORT_DIR)/6_route.odb: $(PORT_DIR)/5_cts.odb $(PORT_DIR)/route.stamp
 	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/route.tcl > $(PORT_DIR)/6_route.log 2>&1 \
 	    || { tail -20 $(PORT_DIR)/6_route.log; exit 1; }
 
+# Nets left in router violations are taken out and routed again
+$(PORT_DIR)/route_fix.stamp: FORCE
+	@$(STAMP) $@ flow/route_fix.sh flow/route_fix.tcl $(FLOW_COMMON)
+
+$(PORT_DIR)/6_route_fix.odb: $(PORT_DIR)/6_route.odb $(PORT_DIR)/route_fix.stamp
+	DESIGN=$(PORT) OUT=$(PORT_DIR) OPENROAD=$(OPENROAD) bash flow/route_fix.sh
+
 # The ECO chooses threshold-voltage swaps on extracted parasitics and
 # writes them as a script, which the finish stage applies
 $(PORT_DIR)/eco.stamp: FORCE
 	@$(STAMP) $@ flow/eco.tcl flow/eco_vt.tcl flow/extract.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
 
-$(PORT_DIR)/6_eco_swaps.tcl: $(PORT_DIR)/6_route.odb $(PORT_DIR)/eco.stamp
+$(PORT_DIR)/6_eco_swaps.tcl: $(PORT_DIR)/6_route_fix.odb $(PORT_DIR)/eco.stamp
 	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/eco.tcl > $(PORT_DIR)/6_eco.log 2>&1 \
 	    || { tail -20 $(PORT_DIR)/6_eco.log; exit 1; }
 
 $(PORT_DIR)/finish.stamp: FORCE
 	@$(STAMP) $@ flow/finish.tcl flow/fill.tcl flow/extract.tcl flow/area.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
 
-$(PORT_DIR)/6_final.odb: $(PORT_DIR)/6_route.odb $(PORT_DIR)/6_eco_swaps.tcl $(PORT_DIR)/finish.stamp
+$(PORT_DIR)/6_final.odb: $(PORT_DIR)/6_route_fix.odb $(PORT_DIR)/6_eco_swaps.tcl $(PORT_DIR)/finish.stamp
 	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/finish.tcl > $(PORT_DIR)/6_final.log 2>&1 \
 	    || { tail -20 $(PORT_DIR)/6_final.log; exit 1; }
 

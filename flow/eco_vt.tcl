@@ -19,7 +19,8 @@
 #
 # eco_vt_slew LIMIT MARGIN HOLD_FLOOR
 #   Swaps the driver of each net with a pin within MARGIN (ps) of the slew
-#   limit LIMIT (ps) at SS to its SLVT twin, under the same hold rule.
+#   limit LIMIT (ps) at SS to its SLVT twin, scan flops included, under the
+#   same hold rule.
 #   Returns the number of cells swapped; a pin whose driver can't be
 #   swapped is reported.
 
@@ -38,15 +39,19 @@ proc eco_vt_pin_hold {cell} {
 set ::eco_vt_swaps [dict create]
 
 # Swaps one cell to SLVT under the hold rule: "swapped", "refused" (taken
-# back for hold) or "skipped" (not a cell that changes flavour).
-proc eco_vt_try {cell hold_floor} {
+# back for hold) or "skipped" (not a cell that changes flavour). Scan flops
+# change only where FLOPS is set, for a slew that no other cell can mend.
+proc eco_vt_try {cell hold_floor {flops 0}} {
     set name [get_full_name $cell]
     set inst [sta::sta_to_db_inst $cell]
     if {[$inst isDoNotTouch]} {
         return skipped
     }
     set old [[$inst getMaster] getName]
-    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC|TIE)} $old]} {
+    if {[regexp {^(DFF|ICG|DHL|DLL|ASYNC|TIE)} $old]} {
+        return skipped
+    }
+    if {!$flops && [string match SDF* $old]} {
         return skipped
     }
     if {![regsub {_ASAP7_75t_(R|L)$} $old {_ASAP7_75t_SL} new]} {
@@ -156,7 +161,7 @@ proc eco_vt_slew {limit margin hold_floor} {
             continue
         }
         lappend done [get_full_name $cell]
-        set result [eco_vt_try $cell $hold_floor]
+        set result [eco_vt_try $cell $hold_floor 1]
         if {$result eq "swapped"} {
             incr swapped
         } else {

@@ -10,7 +10,7 @@ set out    $::env(OUT)
 set sdc    [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$design.sdc"}]
 
 read_corner_liberty {ss ff}
-read_db $out/6_route.odb
+read_db $out/6_route_fix.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
