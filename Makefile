@@ -306,3 +306,8 @@ signoff: port-gds port-views top-gds kit-views
 	failed=$$(grep -c ' FAIL$$' $(SIGNOFF_DIR)/steps.txt); \
 	echo "sign-off: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+# ----------------------------------------------------------------------------
+# Chip hand-off
+# ----------------------------------------------------------------------------
+
+include flow/handoff.mk

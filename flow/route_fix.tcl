@@ -42,6 +42,66 @@ foreach line [split $text "\n"] {
 set nets [lsort -unique $nets]
 utl::report "$violations router violations on nets: [join $nets {, }]"
 
+# A violation that the router could not clear by itself is often one of
+# crowded pins. Every net with a pin within this distance of a violation is
+# routed again with it, so the router can rearrange the tracks there.
+set window 1.5
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {round($window * $dbu)}]
+set boxes {}
+foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+        [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
+}
+if {[llength $boxes] != $violations} {
+    utl::error FLW 77 "[llength $boxes] boxes read for $violations violations"
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach window_box $boxes {
+        lassign $window_box x0 y0 x1 y1
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets [$net getName]
+            }
+        }
+    }
+}
+
+# Run 21 left one M2 short at (97.0, 13.88) um after its own route and
+# after a reroute of the two nets, both times on the A2 pin of the AO21
+# _32528_, which abuts the buffer that drives the other net. The cell is
+# mirrored in place, which its site allows, so its pins open away from the
+# buffer.
+set mirrored {_32528_}
+foreach name $mirrored {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 78 "instance $name to mirror not found"
+    }
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set orient [$inst getOrient]
+    set flipped [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+    $inst setOrient $flipped
+    $inst setLocation $x $y
+    utl::report "$name mirrored from $orient to $flipped"
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets [$net getName]
+        }
+    }
+}
+
+set nets [lsort -unique $nets]
+utl::report "[llength $nets] nets within $window um of the violations are routed again"
+
 if {$violations == 0} {
     write_db $out/6_route_fix.odb
     exit

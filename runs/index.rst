@@ -35,4 +35,6 @@ No. Level and netlist    Stage      WNS (ps) TNS (ps)   Hold (ps) GR overflow DR
 18  lpm_port, 32 entries sign-off   +0.4     0          +5.1      0           0       4,387    full_pass.rst
 19  lpm_port, 32 entries sign-off   +20.5    0          +5.1      0           0       4,387    full_pass.rst
 20  lpm_top, spine       sign-off   +83.5    0          +5.9      0           0       2,083    full_pass.rst
+21  lpm_port, link down  route      -98.0    -6,226     -38.7     0           stopped          closure.rst
+22  lpm_port, link down  route      -10.5    -75.2      +6.3      0           1       4,381    closure.rst
 === ==================== ========== ======== ========== ========= =========== ======= ======== =======================
