@@ -90,6 +90,17 @@ violation left. Its attempts on run 22 went as follows.
   same short, now between ``_14911_`` and ``_15033_``, at (97.00, 13.88) um.
 * Every net with a pin within 1.5 um of the short (116 nets), and
   ``_32528_`` mirrored in place so that its pins open away from the buffer.
+  This form was tried on a copy of run 22's routed database at 6 threads,
+  so its result stands for that trial only. The short was gone, and the
+  router ended at iteration 24 with one other violation nearby::
+
+      violation type: Metal Spacing
+          srcs: net:_06523_ net:VSS
+          bbox = (96.9810, 12.6730) - (96.9840, 12.7070) on Layer M3
+
+The crowded stretch of order logic around (97, 13) um keeps the router
+from a clean result. A fourth form, which takes the nets around each
+violation that a reroute leaves into another round, was not written.
 
 4 ECO on run 22 before the reroute
 ==================================
@@ -134,9 +145,8 @@ run 22, before the reroute stage, are given below.
 
 .. image:: pictures/lpm_port_run22_routed.png
 
-The third form of the reroute had not ended when this record was written,
-so neither level has had a ``signoff run`` on the changed RTL, and the
-top has not been rebuilt. The open items stand in ``signoff/pending``. The
+No form of the reroute gave a clean partition, so neither level has had a
+``signoff run`` on the changed RTL, and the top has not been rebuilt. The open items stand in ``signoff/pending``. The
 bench, mutants and coverage were run on the changed RTL through ``signoff
 run --only lock,design,bench,mutants,coverage`` at commit 5dfeff9, with the
 results in the table below.
