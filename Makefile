@@ -159,6 +159,15 @@ $(PORT_VIEWS): $(PORT_DIR)/$(PORT)_%.lib: $(PORT_DIR)/6_final.odb $(PORT_DIR)/vi
 
 $(PORT_DIR)/$(PORT).lef: $(PORT_DIR)/$(PORT)_slow.lib
 
+# Pin order, committed as doc/pins/lpm_port.txt and held to this one by
+# sign-off ([[rebuilt]])
+$(PORT_DIR)/pins.stamp: FORCE
+	@$(STAMP) $@ flow/handoff_pins.tcl $(FLOW_COMMON)
+
+$(PORT_DIR)/pins.txt: $(PORT_DIR)/6_final.odb $(PORT_DIR)/pins.stamp
+	LEVEL=$(PORT) ODB=$(PORT_DIR)/6_final.odb OUT=$@ $(OR_RUN) flow/handoff_pins.tcl \
+	    > $(PORT_DIR)/pins.log 2>&1 || { tail -20 $(PORT_DIR)/pins.log; exit 1; }
+
 port-cts: $(PORT_DIR)/5_cts.odb
 port-route: $(PORT_DIR)/6_route.odb
 port-eco: $(PORT_DIR)/6_eco_swaps.tcl
@@ -250,6 +259,13 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(PORT_DIR)/6_final.gds $(TOP_DIR
 	$(TOP_ENV) $(KLAYOUT) -zz -rd level=top -r flow/gds.py > $(TOP_DIR)/6_gds.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/6_gds.log; exit 1; }
 
+$(TOP_DIR)/pins.stamp: FORCE
+	@$(STAMP) $@ flow/handoff_pins.tcl $(FLOW_COMMON)
+
+$(TOP_DIR)/pins.txt: $(TOP_DIR)/6_final.odb $(TOP_DIR)/pins.stamp
+	LEVEL=$(TOP) ODB=$(TOP_DIR)/6_final.odb OUT=$@ $(OR_RUN) flow/handoff_pins.tcl \
+	    > $(TOP_DIR)/pins.log 2>&1 || { tail -20 $(TOP_DIR)/pins.log; exit 1; }
+
 top-cts: $(TOP_DIR)/5_cts.odb
 top-route: $(TOP_DIR)/6_route.odb
 top-final: $(TOP_DIR)/6_final.odb
@@ -273,7 +289,7 @@ STA         ?= sta
 SIGNOFF_DIR := $(BUILD)/signoff/steps
 CLOCK_ENV    = TOP_NETLIST=$(TOP_DIR)/6_final.v TOP_SPEF=$(TOP_DIR)/6_final.spef PORT_DIR=$(PORT_DIR)
 
-signoff: port-gds port-views top-gds kit-views
+signoff: port-gds port-views top-gds kit-views $(PORT_DIR)/pins.txt $(TOP_DIR)/pins.txt
 	@mkdir -p $(SIGNOFF_DIR); \
 	: > $(SIGNOFF_DIR)/steps.txt; \
 	step() { \

@@ -26,7 +26,8 @@ endif
 # hand-off when a later run replaces them.
 HANDOFF_INPUTS := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef \
                   $(TOP_DIR)/6_final.gds $(PORT_DIR)/6_final.odb $(PORT_DIR)/6_final.v \
-                  $(PORT_DIR)/6_final.spef $(PORT_DIR)/$(PORT).lef $(PORT_VIEWS)
+                  $(PORT_DIR)/6_final.spef $(PORT_DIR)/$(PORT).lef $(PORT_VIEWS) \
+                  $(PORT_DIR)/pins.txt $(TOP_DIR)/pins.txt
 
 $(HANDOFF_WORK)/inputs.stamp: FORCE
 	@$(STAMP) $@ $(HANDOFF_INPUTS)
@@ -103,18 +104,11 @@ $(HANDOFF)/sdc/check_%.txt: $(HANDOFF_WORK)/inputs.stamp $(HANDOFF_WORK)/sdc.sta
 # Pin orders
 # ----------------------------------------------------------------------------
 
-$(HANDOFF_WORK)/pins.stamp: FORCE
-	@$(STAMP) $@ flow/handoff_pins.tcl $(FLOW_COMMON)
-
-$(HANDOFF)/pins/$(PORT).txt: $(HANDOFF_WORK)/inputs.stamp $(HANDOFF_WORK)/pins.stamp
+# Written by the level's build (flow/handoff_pins.tcl), and held by sign-off
+# to the committed copies in doc/pins
+$(HANDOFF)/pins/%.txt: $(HANDOFF_WORK)/inputs.stamp
 	mkdir -p $(HANDOFF)/pins
-	LEVEL=$(PORT) ODB=$(PORT_DIR)/6_final.odb OUT=$@ $(OR_RUN) flow/handoff_pins.tcl \
-	    > $(HANDOFF_WORK)/pins_$(PORT).log 2>&1 || { tail -20 $(HANDOFF_WORK)/pins_$(PORT).log; exit 1; }
-
-$(HANDOFF)/pins/$(TOP).txt: $(HANDOFF_WORK)/inputs.stamp $(HANDOFF_WORK)/pins.stamp
-	mkdir -p $(HANDOFF)/pins
-	LEVEL=$(TOP) ODB=$(TOP_DIR)/6_final.odb OUT=$@ $(OR_RUN) flow/handoff_pins.tcl \
-	    > $(HANDOFF_WORK)/pins_$(TOP).log 2>&1 || { tail -20 $(HANDOFF_WORK)/pins_$(TOP).log; exit 1; }
+	cp $(BUILD)/$*/pins.txt $@
 
 # ----------------------------------------------------------------------------
 # Manifest

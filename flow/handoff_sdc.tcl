@@ -379,11 +379,13 @@ foreach clock [all_clocks] {
 foreach pin_name [lsort -unique [regexp -all -inline {reference_pin \[get_pins \{[^\}]+\}\]} [join $output "\n"]]] {
     regexp {\{([^\}]+)\}} $pin_name -> pin_name
     set pin [get_pins $pin_name]
-    puts $handle [format "reference_arrival %s %.1f %.1f" $pin_name \
+    puts $handle [format "reference_arrival %s %.3f %.3f" $pin_name \
         [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
 }
 puts $handle [format "setup_wns %.3f" [worst_slack -max]]
 puts $handle [format "hold_wns %.3f" [worst_slack -min]]
+source scripts/port_slack.tcl
+puts $handle [join [port_slack_lines] "\n"]
 close $handle
 
 puts [format "handoff_sdc %s %s %s: setup WNS %.2f ps, hold WNS %.2f ps" \

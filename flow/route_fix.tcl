@@ -8,14 +8,26 @@ source flow/platform.tcl
 set design $::env(DESIGN)
 set out    $::env(OUT)
 
-read_db $out/6_route.odb
+# Round 1 starts from the detailed route; each later round from the one
+# before it. The driver (route_fix.sh) runs the rounds.
+set round $::env(ROUTE_FIX_ROUND)
+if {$round == 1} {
+    set in_db  $out/6_route.odb
+    set report $out/6_route_drc.rpt
+} else {
+    set in_db  $out/6_route_fix_[expr {$round - 1}].odb
+    set report $out/6_route_fix_[expr {$round - 1}]_drc.rpt
+}
+set out_db     $out/6_route_fix_$round.odb
+set drc_report $out/6_route_fix_${round}_drc.rpt
+
+read_db $in_db
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Nets in the router's report
 # ----------------------------------------------------------------------------
 
-set report $out/6_route_drc.rpt
 if {![file exists $report]} {
     utl::error FLW 70 "router report $report missing"
 }
@@ -72,17 +84,44 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Run 21 left one M2 short at (97.0, 13.88) um after its own route and
-# after a reroute of the two nets, both times on the A2 pin of the AO21
-# _32528_, which abuts the buffer that drives the other net. The cell is
-# mirrored in place, which its site allows, so its pins open away from the
-# buffer.
-set mirrored {_32528_}
-foreach name $mirrored {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        utl::error FLW 78 "instance $name to mirror not found"
+# A short on M1 or M2 that lies on a cell's pin is one of pin access: in
+# run 21 and run 22 an M2 short stayed on the A2 pin of an AO21 that abuts
+# the buffer driving the other net, through the router's own passes and a
+# reroute of both nets. Each such cell is mirrored in place, which its site
+# allows, so that its pins open away from the neighbour.
+set mirrored {}
+set short_boxes {}
+set kind {}
+foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {[regexp {^violation type: (.*)$} $line -> kind]} {
+        continue
     }
+    if {$kind eq "Short" && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (M1|M2)$} \
+            $line -> x0 y0 x1 y1 layer]} {
+        lappend short_boxes [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        foreach short $short_boxes {
+            lassign $short x0 y0 x1 y1
+            if {[$pin xMax] >= $x0 && [$pin xMin] <= $x1 && [$pin yMax] >= $y0 && [$pin yMin] <= $y1} {
+                lappend mirrored $inst
+            }
+        }
+    }
+}
+foreach inst [lsort -unique $mirrored] {
     set box [$inst getBBox]
     set x [$box xMin]
     set y [$box yMin]
@@ -90,7 +129,7 @@ foreach name $mirrored {
     set flipped [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
     $inst setOrient $flipped
     $inst setLocation $x $y
-    utl::report "$name mirrored from $orient to $flipped"
+    utl::report "[$inst getName] ([[$inst getMaster] getName]) mirrored from $orient to $flipped"
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -103,7 +142,7 @@ set nets [lsort -unique $nets]
 utl::report "[llength $nets] nets within $window um of the violations are routed again"
 
 if {$violations == 0} {
-    write_db $out/6_route_fix.odb
+    write_db $out_db
     exit
 }
 
@@ -160,7 +199,7 @@ if {[info exists ::env(ROUTE_FIX_PINS)]} {
 }
 global_route -end_incremental
 
-set drc_report $out/6_route_fix_drc.rpt
+file delete -force $drc_report
 detailed_route \
     -output_drc $drc_report \
     -or_seed 7 \
@@ -177,8 +216,10 @@ if {[file exists $drc_report]} {
     }
     close $file
 }
+write_db $out_db
+utl::report "round $round rerouted $rerouted nets, $left router violations left"
+
+# The driver starts another round on violations left
 if {$left > 0} {
-    utl::error FLW 74 "$left router violations left after the reroute, see $drc_report"
+    exit 3
 }
-utl::report "rerouted $rerouted nets, 0 router violations left"
-write_db $out/6_route_fix.odb

@@ -64,6 +64,7 @@ for mode in func shift; do
             reference=$work/${level}_${mode}_$corner.txt
         fi
         LEVEL=$level SIGNOFF_MODE=$mode CORNER=$corner SDC=$out/sdc/${level}_${mode}_$corner.sdc REFERENCE=$reference \
+            PORTS=$work/${level}_${mode}_$corner.txt \
             sta -exit -threads 1 scripts/sdc_check.tcl > "$work/check_${level}_${mode}_$corner.log" 2>&1 &
         pids="$pids $!"
     done

@@ -117,6 +117,46 @@ if {abs($setup_wns - $reference_setup) > $tolerance_ps + 1e-6} {
 if {abs($hold_wns - $reference_hold) > $tolerance_ps + 1e-6} {
     lappend failures [format "hold differs by %.2f ps" [expr {$hold_wns - $reference_hold}]]
 }
+# Every port against the project's SDC on the same netlist and parasitics
+if {![file readable $::env(PORTS)]} {
+    give_up "missing port figures $::env(PORTS)"
+}
+set handle [open $::env(PORTS)]
+set expected {}
+foreach line [split [read $handle] "\n"] {
+    if {[lindex $line 0] eq "port_slack"} {
+        dict set expected [lindex $line 1] [lrange $line 2 3]
+    }
+}
+close $handle
+source scripts/port_slack.tcl
+set lines [port_slack_lines]
+if {[dict size $expected] == 0 || [dict size $expected] != [llength $lines]} {
+    give_up "[dict size $expected] ports in $::env(PORTS), [llength $lines] in the design"
+}
+set port_misses 0
+foreach line $lines {
+    lassign $line - name setup hold
+    if {![dict exists $expected $name]} {
+        give_up "port $name has no figure in $::env(PORTS)"
+    }
+    lassign [dict get $expected $name] project_setup project_hold
+    foreach kind {setup hold} {
+        set here    [set $kind]
+        set project [set project_$kind]
+        if {abs($here - $project) > $tolerance_ps + 1e-6} {
+            incr port_misses
+            if {$port_misses <= 5} {
+                puts [format "%s: %s %s slack %.2f ps (project %.2f)" $tag $name $kind $here $project]
+            }
+        }
+    }
+}
+puts "$tag: [llength $lines] ports compared, $port_misses slacks differ"
+if {$port_misses} {
+    lappend failures "$port_misses port slacks differ"
+}
+
 if {[llength $failures]} {
     puts "$tag: FAIL ([join $failures {, }])"
     exit 1

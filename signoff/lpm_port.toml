@@ -142,3 +142,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Generated files
+# ----------------------------------------------------------------------------
+
+# Pin order for chip integration, written by flow/handoff_pins.tcl
+[[rebuilt]]
+committed = "doc/pins/lpm_port.txt"
+built     = "build/lpm_port/pins.txt"
