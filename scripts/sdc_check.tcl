@@ -144,10 +144,14 @@ foreach line $lines {
     foreach kind {setup hold} {
         set here    [set $kind]
         set project [set project_$kind]
-        if {abs($here - $project) > $tolerance_ps + 1e-6} {
+        # An unconstrained side reads inf, and must read inf in both
+        if {$here eq $project} {
+            continue
+        }
+        if {$here eq "inf" || $project eq "inf" || abs($here - $project) > $tolerance_ps + 1e-6} {
             incr port_misses
             if {$port_misses <= 5} {
-                puts [format "%s: %s %s slack %.2f ps (project %.2f)" $tag $name $kind $here $project]
+                puts "$tag: $name $kind slack $here ps (project $project)"
             }
         }
     }
