@@ -138,7 +138,13 @@ $(PORT_DIR)/6_eco_swaps.tcl: $(PORT_DIR)/6_route_fix.odb $(PORT_DIR)/eco.stamp
 $(PORT_DIR)/finish.stamp: FORCE
 	@$(STAMP) $@ flow/finish.tcl flow/fill.tcl flow/extract.tcl flow/area.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
 
-$(PORT_DIR)/6_final.odb: $(PORT_DIR)/6_route_fix.odb $(PORT_DIR)/6_eco_swaps.tcl $(PORT_DIR)/finish.stamp
+$(PORT_DIR)/eco_route.stamp: FORCE
+	@$(STAMP) $@ flow/eco_route.sh flow/eco_route.tcl flow/eco_vt.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
+
+$(PORT_DIR)/6_eco.odb: $(PORT_DIR)/6_route_fix.odb $(PORT_DIR)/6_eco_swaps.tcl $(PORT_DIR)/eco_route.stamp
+	DESIGN=$(PORT) OUT=$(PORT_DIR) OPENROAD=$(OPENROAD) bash flow/eco_route.sh
+
+$(PORT_DIR)/6_final.odb: $(PORT_DIR)/6_eco.odb $(PORT_DIR)/finish.stamp
 	DESIGN=$(PORT) OUT=$(PORT_DIR) $(OR_RUN) flow/finish.tcl > $(PORT_DIR)/6_final.log 2>&1 \
 	    || { tail -20 $(PORT_DIR)/6_final.log; exit 1; }
 

@@ -5,8 +5,8 @@
 #
 # Extraction drops the router's patches from the database in memory, so
 # this session only decides the swaps and writes them as a script,
-# $out/6_eco_swaps.tcl. The finish stage applies them to the routed
-# database, writes it, and extracts after that.
+# $out/6_eco_swaps.tcl. The ECO route stage (flow/eco_route.tcl) applies
+# them to the routed database and buffers what slew the swaps left.
 
 source flow/platform.tcl
 

@@ -69,7 +69,8 @@ proc eco_vt_try {cell hold_floor {flops 0}} {
             $name $old $hold_after $new]
         return refused
     }
-    dict set ::eco_vt_swaps $name $new
+    # The database's own name, which keeps the escapes of a bus bit
+    dict set ::eco_vt_swaps [$inst getName] $new
     return swapped
 }
 

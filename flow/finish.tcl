@@ -10,28 +10,14 @@ set out    $::env(OUT)
 set sdc    [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$design.sdc"}]
 
 read_corner_liberty {ss ff}
-read_db $out/6_route_fix.odb
+read_db $out/6_eco.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# ----------------------------------------------------------------------------
-# ECO
-# ----------------------------------------------------------------------------
-
-# The swaps that flow/eco.tcl chose on extracted parasitics. A flavour swap
-# keeps outline and pins, so no wire changes.
-proc eco_swap {name master_name} {
-    set inst [[ord::get_db_block] findInst $name]
-    set master [[ord::get_db] findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} {
-        utl::error FLW 72 "ECO swap of $name to $master_name: no such instance or master"
-    }
-    $inst swapMaster $master
-    incr ::eco_swaps
-}
-set eco_swaps 0
-source $out/6_eco_swaps.tcl
+set file [open $out/6_eco_swaps.tcl]
+set eco_swaps [llength [regexp -all -inline -line {^eco_swap } [read $file]]]
+close $file
 
 # ----------------------------------------------------------------------------
 # Fill
