@@ -19,12 +19,11 @@ eight SRAMs) is placed four times as two mirrored pairs on either side of a
 spine 60.024 um wide. Signals are routed on M2 to M7, and M8 and M9 carry
 power.
 
-Both levels last gave SIGNOFF PASS in run 19 (partition) and run 20 (top).
-Those databases predate the link-down change of the RTL, which added the
-outputs ``sw<n>_np_discard`` and the behaviour of section 7.5. The partition
-has since been rebuilt on the changed RTL up to routing (runs 21 and 22)
-without a clean route, and the top has not been rebuilt, so the block is not
-signed off on its current RTL. Every measured figure below names the run
+On the current RTL, which added the outputs ``sw<n>_np_discard`` and the
+behaviour of section 7.5, both levels gave SIGNOFF PASS: the partition in
+run 23 and the top in run 24. The block counts as signed off once one
+``make signoff`` from a clean checkout gives the same, and that run has not
+yet been made. Every measured figure below names the run
 that made it. Figures that rest on the SRAMs' typical-only view or on their
 estimated power are estimates, as section 8 lists.
 
@@ -37,8 +36,8 @@ estimated power are estimates, as section 8 lists.
 ``make handoff RUN=N``, run after ``make signoff``, writes the views below
 into ``build/handoff/`` from the final databases of both levels. It starts no
 flow stage. ``MANIFEST.tsv`` records the SHA-256 of every file with the
-commit and the run number N. So far the hand-off has been made only from
-copies of runs 19 and 20.
+commit and the run number N. The last hand-off was made from runs 23 and
+24 (``make handoff RUN=24``).
 
 =================================== ================================================ =======
 File                                Content                                          Corner
@@ -136,15 +135,15 @@ with the partition's own constraints, timed in the same session.
 ---------------
 
 Flat timing reads both levels' netlists and parasitics with the clocks
-propagated. Runs 19 and 20 gave the worst slacks below (``runs/flat_paths.txt``).
+propagated. Runs 23 and 24 gave the worst slacks below (``runs/flat_paths.txt``).
 
 ====== ====== ========== =========
 Mode   Corner Setup (ps) Hold (ps)
 ====== ====== ========== =========
-func   SS     +20.5      +24.5
-func   FF     +273.1     +5.7
-shift  SS     +746.2     +25.6
-shift  FF     +868.8     +5.7
+func   SS     +23.5      +18.4
+func   FF     +274.3     +3.5
+shift  SS     +755.0     +15.9
+shift  FF     +874.9     +3.5
 ====== ====== ========== =========
 
 Note that the Liberty models see only paths that cross the block's pins. A
@@ -195,15 +194,15 @@ insertion less the skew.
 ================================= ========== ============ ========== =======
 Figure                            SS         FF           Limit      Run
 ================================= ========== ============ ========== =======
-Insertion, pin to any register    453.7 ps   272.9 ps     595 ps     20
-Earliest register arrival         398.1 ps   230.3 ps                20
-Skew across the hierarchy         55.6 ps    42.6 ps      100 ps     20
-Tap arrival spread                0.6 ps     0.6 ps       20 ps      20
-Port-register skew (sign-off)     31.5 ps    not recorded 50 ps      20
+Insertion, pin to any register    460.9 ps   269.3 ps     595 ps     24
+Earliest register arrival         399.3 ps   233.8 ps                24
+Skew across the hierarchy         61.6 ps    35.5 ps      100 ps     24
+Tap arrival spread                2.3 ps     1.4 ps       20 ps      24
+Port-register skew (sign-off)     4.1 ps     2.7 ps       50 ps      24
 ================================= ========== ============ ========== =======
 
-Hold buffers take 6.3% of the top's cell area (run 20) and 5.3% of the
-partition's (run 19), against the specification's limit of under 10%. The
+Hold buffers take 6.4% of the top's cell area (run 24) and 4.9% of the
+partition's (run 23), against the specification's limit of under 10%. The
 chip must balance its own clock against these arrivals at each corner. The port budgets of section 7.1 count from the mean register
 arrival, which the header of each standalone SDC file gives for its corner.
 No run record holds the mean, and no clock figure was measured at TT.
@@ -221,15 +220,15 @@ resizes or buffers them. The segments are given in the table below.
 ====================== =================== ===== ========================================== ========================
 Net                    Driver              Layer Shape                                      Loads
 ====================== =================== ===== ========================================== ========================
-``core_clk``           chip                M7    north from the pin to the root, 85.6 um    ``htree_root``
-                                                 in a straight line
+``core_clk``           chip                M7    north from the pin to the root, 85.39 um   ``htree_root``
+                                                 of M7 routed (run 24)
 ``core_clk_root``      ``htree_root``      M6    bar west and east from the spine centre,   ``htree_edge_west``,
-                                                 53.66 um routed (runs 11 and 12)           ``htree_edge_east``,
+                                                 54.48 um of M6 routed (run 24)             ``htree_edge_east``,
                                                                                             ``htree_spine``
 ``core_clk_west``      ``htree_edge_west`` M7    branch north and south at x = 133.84 um,   ``htree_tap_0``,
-                                                 86.72 um routed (runs 11 and 12)           ``htree_tap_1``
+                                                 86.72 um of M7 routed (run 24)             ``htree_tap_1``
 ``core_clk_east``      ``htree_edge_east`` M7    branch north and south at x = 189.39 um,   ``htree_tap_2``,
-                                                 86.72 um routed (runs 11 and 12)           ``htree_tap_3``
+                                                 86.91 um of M7 routed (run 24)             ``htree_tap_3``
 ``core_clk_tap_<n>``   ``htree_tap_<n>``         from the tap buffer across the partition   ``u_port<n>/core_clk``
                                                  halo to the partition's M4 clock pin
 ``core_clk_spine``     ``htree_spine``           delay stages, then the spine's own tree    spine registers
@@ -241,7 +240,7 @@ west buffers are mirrored, so each branch has the same pin order as its
 twin. The taps are the partitions' clock pins, each at the middle of its
 copy's spine-side edge, and each tap buffer stands on its branch track at the
 height of its tap. The table below gives them (pin positions from the
-committed pin orders, branch tracks from runs 11 and 12).
+committed pin orders, branch tracks from run 24).
 
 === ============= ============ ============ ====================
 Tap Copy          Pin x (um)   Pin y (um)   Tap buffer x (um)
@@ -258,9 +257,9 @@ stock builder (root ``BUFx12_ASAP7_75t_L``, buffers ``BUFx4``, ``BUFx8`` and
 ``BUFx12`` in LVT). Stages are added until the spine registers meet the
 partition registers at FF, where hold is decided, and the last stage is
 sized to the smallest remaining error. After routing, the stages are trimmed
-by threshold voltage alone on extracted parasitics. The spine registers
-were last recorded against the partition registers in runs 11 and 12, at
-+4.0 ps at SS and -4.0 ps at FF. The route report of each top run
+by threshold voltage alone on extracted parasitics. In run 24 seven
+stages left the spine registers 3.5 ps after the partition registers at SS
+and 4.5 ps before them at FF. The route report of each top run
 (``build/lpm_top/6_route_report.txt``) lists the routed length of every tree
 net by layer and the delay stages chosen.
 
@@ -363,18 +362,16 @@ table below.
 ========= ============== ======================= =============================
 Chains    Clock          Through                 Flops a chain
 ========= ============== ======================= =============================
-0 to 7    ``core_clk``   ``u_port0``             653 to 654 (run 5)
-8 to 15   ``core_clk``   ``u_port1``             653 to 654 (run 5)
-16 to 23  ``core_clk``   ``u_port2``             653 to 654 (run 5)
-24 to 31  ``core_clk``   ``u_port3``             653 to 654 (run 5)
-32, 33    ``core_clk``   spine, core domain      not recorded
-34        ``fabric_clk`` spine, fabric domain    not recorded
+0 to 7    ``core_clk``   ``u_port0``             655 or 656 (run 23)
+8 to 15   ``core_clk``   ``u_port1``             655 or 656 (run 23)
+16 to 23  ``core_clk``   ``u_port2``             655 or 656 (run 23)
+24 to 31  ``core_clk``   ``u_port3``             655 or 656 (run 23)
+32, 33    ``core_clk``   spine, core domain      1,026 and 1,027 (run 24)
+34        ``fabric_clk`` spine, fabric domain    625 (run 24)
 ========= ============== ======================= =============================
 
-The lengths of run 5 are of the partition netlist before the link-down
-change. No length was recorded for the rebuilt partition or for the spine.
-In runs 19 and 20 the scan shift simulation passed through all 35 chains with
-every flop on a chain.
+In runs 23 and 24 the scan shift simulation passed through all 35 chains
+with every flop on a chain and no unknown bit.
 
 ``scan_in[0:34]`` and ``scan_out[0:34]`` stand on the spine's north edge from
 x = 133.072 to 155.340 um, alternating between M7 and M5. Each has a budget of
@@ -509,8 +506,8 @@ positions, because the IR-drop figures assume them.
 6.3 Current
 -----------
 
-The block draws 117.4 mW at TT on the testbench's workload run (run 20),
-with each copy of the partition counted at its own 26.9 mW (run 19). At the
+The block draws 117.6 mW at TT on the testbench's workload run (run 24),
+with each copy of the partition counted at its own 26.98 mW (run 23). At the
 TT supply of 0.70 V that is about 168 mA into VDD and out of VSS, or about
 5.2 mA a bump on average. Of the total, 51.2 mW is the specification's SRAM
 estimate (2.0 mW for each of the 16 ``fakeregfile_128x64`` and 1.2 mW for
@@ -526,18 +523,19 @@ at the top, because the drops of the two levels add. The drops measured on
 the estimated power are given in the table below, at TT.
 
 ====== ================== ================== ======= =============
-Rail   Partition (run 19) Top (run 20)       Sum     Limit
+Rail   Partition (run 23) Top (run 24)       Sum     Limit
 ====== ================== ================== ======= =============
-VDD    0.365%             1.643%             2.008%  3%
-VSS    0.457% (3.2 mV)    1.946% (13.6 mV)   2.403%  3%
+VDD    0.366% (2.6 mV)    1.648% (11.5 mV)   2.014%  3%
+VSS    0.451% (3.2 mV)    1.951% (13.7 mV)   2.402%  3%
 ====== ================== ================== ======= =============
 
-The partition's worst point is at ``clkbuf_sram_3`` and the top's is inside
-``u_port0``. The specification leaves no share of the 3% to the chip. The
+The partition's worst points are at ``clkbuf_sram_7`` (VDD) and
+``clkbuf_sram_3`` (VSS), and the top's are inside ``u_port2`` (VDD) and
+``u_port0`` (VSS). The specification leaves no share of the 3% to the chip. The
 drop in the chip's package and bumps, ahead of the feed points, is outside
 the block's analysis and must be budgeted by the chip in addition to the
 block's 3%. The block's timing was signed off at the corner supplies of
-section 2.2 with no derate for supply drop. Runs 19 and 20 left 0.99% (VDD)
+section 2.2 with no derate for supply drop. Runs 23 and 24 left 0.99% (VDD)
 and 0.60% (VSS) of the block's 3% unused.
 
 7 Interface rules
@@ -716,25 +714,20 @@ Figure                                    Rests on
 Setup and hold of paths through the       The SRAMs' typical-only view, derated 10%
 SRAMs at SS and FF: both levels' timing   at every corner
 models, the standalone SDC checks and the
-flat timing (runs 19 and 20)
+flat timing (runs 23 and 24)
 Clock arrivals inside the partitions      The SRAM clock-pin load of the typical view
-(run 20)
-Power, 117.4 mW (run 20) and 26.9 mW a    The specification's SRAM power of 2.0 mW
-partition (run 19)                        and 1.2 mW a macro, with the kit's
+(run 24)
+Power, 117.6 mW (run 24) and 26.98 mW a   The specification's SRAM power of 2.0 mW
+partition (run 23)                        and 1.2 mW a macro, with the kit's
                                           placeholder internal power removed
-Current, 168 mA a rail (from run 20)      The same power estimate
-Static IR drop (runs 19 and 20)           The same power estimate
+Current, 168 mA a rail (from run 24)      The same power estimate
+Static IR drop (runs 23 and 24)           The same power estimate
 ========================================= ===========================================
 
 The following were not measured, or not recorded in a run record:
 
-* a hand-off of the current RTL, since the rebuilt partition (runs 21 and
-  22) did not route clean and the top has not been rebuilt;
 * timing and clock figures at TT, and power at SS and FF;
 * the insertion and skew of ``fabric_clk``;
 * the transition at the clock pins, and the mean register arrival of either
   clock outside the standalone SDC headers;
-* the routed length of the ``core_clk`` trunk from the pin to the root and
-  of the tap nets, and the tree's shapes after runs 11 and 12;
-* the scan chain lengths of the spine and of the rebuilt partition;
 * peak current, the current of each bump and dynamic IR drop.

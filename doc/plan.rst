@@ -34,7 +34,7 @@ lpm_top     four partitions and the spine                               32
 The sizing parameter is ``ORDER_ENTRIES``, the number of non-posted and
 completion header entries that carry an order tag (32 to 64, even). It is a
 module default of ``lpm_port`` and is never overridden at an instance. Its
-value and the cell counts behind it are given in section 10.
+value and the cell counts behind it are given in section 6.
 
 2 Partition
 ===========

@@ -37,4 +37,6 @@ No. Level and netlist    Stage      WNS (ps) TNS (ps)   Hold (ps) GR overflow DR
 20  lpm_top, spine       sign-off   +83.5    0          +5.9      0           0       2,083    full_pass.rst
 21  lpm_port, link down  route      -98.0    -6,226     -38.7     0           stopped          closure.rst
 22  lpm_port, link down  route      -10.5    -75.2      +6.3      0           1       4,381    closure.rst
+23  lpm_port, link down  sign-off   +23.5    0          +3.1      0           0       4,405    second_pass.rst
+24  lpm_top, link down   sign-off   +65.2    0          +4.2      0           0       2,122    second_pass.rst
 === ==================== ========== ======== ========== ========= =========== ======= ======== =======================
