@@ -178,11 +178,17 @@ router report. It was stopped in the reroute stage, because the ECO had to
 change (section 2) and the run could no longer end inside the session. No
 release run has therefore been made on the signed-off commit.
 
+``signoff run --release`` then ran on runs 23 and 24 at fc667ae, each with
+an ``--out`` of its own, and gave SIGNOFF PASS at both levels (30 and 31
+passed). Its ``record`` check compared 17 and 18 figures with
+``runs/signoff.csv`` and found none outside its bounds, so it left nothing
+to clear.
+
 7 What is open
 ==============
 
-* The release run (``make signoff`` from a clean checkout of the signed-off
-  commit) and ``signoff run --release`` on both levels.
+* The release run, ``make signoff`` from a clean checkout of the signed-off
+  commit. It takes about four hours at 8 threads.
 * Hold at FF is +3.1 ps in the partition and +3.5 ps flat, against +5.1 ps
   and +5.7 ps in runs 19 and 20.
 * Three mutants of the top survive (27 of 30 caught, one proved

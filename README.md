@@ -19,7 +19,7 @@ The RTL had changed after the freeze for two review cases (design review S5
 and S6): link down discards the port's TLPs with their credits returned and
 reports each discarded non-posted request on `sw<n>_np_discard`, and the
 ingress drops beats outside a TLP (`runs/rtl_freeze.rst`). `signoff run
---release` has not been run on either level. Power and
+--release` gave SIGNOFF PASS at both levels on runs 23 and 24. Power and
 IR drop rest on the SRAMs' estimated power, and paths through the SRAMs on
 their typical-only timing view, so those figures are estimates. The
 partition outline is frozen at 126.576 x 82.080 um and the die at
