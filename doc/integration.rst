@@ -386,9 +386,8 @@ x = 133.072 to 155.340 um, alternating between M7 and M5. Each has a budget of
 The committed pin orders list every pin of each level as
 ``flow/handoff_pins.tcl`` writes it from the level's final database.
 ``make handoff`` copies the ones that the build wrote, and sign-off holds the
-committed copies equal to them. Their headers name no run. They already hold
-the ``sw<n>_np_discard`` pins of the changed RTL, which the databases of runs
-19 and 20 lack.
+committed copies equal to them. The committed copies are those of runs 23
+and 24, whose sign-off found them equal to the built ones.
 
 Each file opens with the die size. Its first table lists the level's own
 pins edge by edge, clockwise from the north (N, E, S, W), each edge from its
@@ -413,7 +412,8 @@ outer edge west (M4, the ``dl_`` pins), its pair edge south (M5, the two
 across the whole partition, so their edge and position do not locate one
 pin.
 
-The top has 1,649 signal pins. The ``sw<n>_`` pins (142 a port) and
+The top has 1,649 signal pins, and its M9 supply straps are listed as
+``VDD`` and ``VSS`` in the same way as the partition's. The ``sw<n>_`` pins (142 a port) and
 ``core_clk`` are on the south edge, ports 0 and 1 west of ``core_clk`` and 2
 and 3 east of it. The scan, test, reset, ``up_``, ``fabric_`` and ``ahb_``
 pins are on the north edge. Both edges alternate between M5 and M7, on their
