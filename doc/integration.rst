@@ -21,11 +21,13 @@ power.
 
 On the current RTL, which added the outputs ``sw<n>_np_discard`` and the
 behaviour of section 7.5, both levels gave SIGNOFF PASS: the partition in
-run 23 and the top in run 24. The block counts as signed off once one
-``make signoff`` from a clean checkout gives the same, and that run has not
-yet been made. Every measured figure below names the run
-that made it. Figures that rest on the SRAMs' typical-only view or on their
-estimated power are estimates, as section 8 lists.
+run 23 and the top in run 24. Release 1.0 (commit b9c13fc) is one ``make
+signoff`` from a clean checkout, runs 25 and 26, which gave SIGNOFF PASS at
+both levels. Its sign-off figures, flat timing, clock figures, scan chain
+lengths, IR drop and power equal those of runs 23 and 24; the H-tree's
+routed wire lengths below were not read again on the release. Figures that rest on the
+SRAMs' typical-only view or on their estimated power are estimates, as
+section 8 lists.
 
 2 Hand-off views
 ================
@@ -36,8 +38,9 @@ estimated power are estimates, as section 8 lists.
 ``make handoff RUN=N``, run after ``make signoff``, writes the views below
 into ``build/handoff/`` from the final databases of both levels. It starts no
 flow stage. ``MANIFEST.tsv`` records the SHA-256 of every file with the
-commit and the run number N. The last hand-off was made from runs 23 and
-24 (``make handoff RUN=24``).
+commit and the run number N. The release hand-off was made from runs 25
+and 26 (``make handoff RUN=26``): 39 files, every standalone SDC file
+passing its check.
 
 =================================== ================================================ =======
 File                                Content                                          Corner

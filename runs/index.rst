@@ -39,4 +39,6 @@ No. Level and netlist    Stage      WNS (ps) TNS (ps)   Hold (ps) GR overflow DR
 22  lpm_port, link down  route      -10.5    -75.2      +6.3      0           1       4,381    closure.rst
 23  lpm_port, link down  sign-off   +23.5    0          +3.1      0           0       4,405    second_pass.rst
 24  lpm_top, link down   sign-off   +65.2    0          +4.2      0           0       2,122    second_pass.rst
+25  lpm_port, release    sign-off   +23.5    0          +3.1      0           0       4,405    release.rst
+26  lpm_top, release     sign-off   +65.2    0          +4.2      0           0       2,122    release.rst
 === ==================== ========== ======== ========== ========= =========== ======= ======== =======================
