@@ -121,7 +121,7 @@ $(PORT_DIR)/6_route.odb: $(PORT_DIR)/5_cts.odb $(PORT_DIR)/route.stamp
 
 # Nets left in router violations are taken out and routed again
 $(PORT_DIR)/route_fix.stamp: FORCE
-	@$(STAMP) $@ flow/route_fix.sh flow/route_fix.tcl $(FLOW_COMMON)
+	@$(STAMP) $@ flow/route_fix.sh flow/access_retry.sh flow/route_fix.tcl flow/detailed_route.tcl $(FLOW_COMMON)
 
 $(PORT_DIR)/6_route_fix.odb: $(PORT_DIR)/6_route.odb $(PORT_DIR)/route_fix.stamp
 	DESIGN=$(PORT) OUT=$(PORT_DIR) OPENROAD=$(OPENROAD) bash flow/route_fix.sh
@@ -139,7 +139,7 @@ $(PORT_DIR)/finish.stamp: FORCE
 	@$(STAMP) $@ flow/finish.tcl flow/fill.tcl flow/extract.tcl flow/area.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
 
 $(PORT_DIR)/eco_route.stamp: FORCE
-	@$(STAMP) $@ flow/eco_route.sh flow/eco_route.tcl flow/eco_vt.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
+	@$(STAMP) $@ flow/eco_route.sh flow/access_retry.sh flow/eco_route.tcl flow/eco_vt.tcl flow/detailed_route.tcl constraints/lpm_port.sdc $(FLOW_COMMON)
 
 $(PORT_DIR)/6_eco.odb: $(PORT_DIR)/6_route_fix.odb $(PORT_DIR)/6_eco_swaps.tcl $(PORT_DIR)/eco_route.stamp
 	DESIGN=$(PORT) OUT=$(PORT_DIR) OPENROAD=$(OPENROAD) bash flow/eco_route.sh

@@ -1,24 +1,28 @@
 # ============================================================================
 # detailed_route.tcl
-# Detailed route and its violation count
+# Detailed route and its violation count, for every routing stage
 # ============================================================================
 
-# Sourced with $out and $droute_end_iter set
+# Routes with the project's router settings, writes the router's report
+# to drc_report and returns the number of violations in it. A report left
+# by an earlier run is removed first, so that it is never counted.
+proc detailed_route_counted {drc_report end_iter} {
+    file delete -force $drc_report
+    detailed_route \
+        -output_drc $drc_report \
+        -or_seed 7 \
+        -droute_end_iter $end_iter \
+        -verbose 1
 
-set drc_report $out/6_route_drc.rpt
-detailed_route \
-    -output_drc $drc_report \
-    -or_seed 7 \
-    -droute_end_iter $droute_end_iter \
-    -verbose 1
-
-set violations 0
-if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    foreach line [split [read $file] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr violations
+    set violations 0
+    if {[file exists $drc_report]} {
+        set file [open $drc_report]
+        foreach line [split [read $file] "\n"] {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr violations
+            }
         }
+        close $file
     }
-    close $file
+    return $violations
 }

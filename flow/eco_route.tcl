@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/platform.tcl
+source flow/detailed_route.tcl
 
 set design $::env(DESIGN)
 set out    $::env(OUT)
@@ -54,12 +55,7 @@ set buffers {}
 global_route -start_incremental
 foreach name [eco_vt_slew_pins $slew_limit $slew_margin] {
     set pin [get_pins $name]
-    set driver {}
-    foreach candidate [get_pins -of_objects [get_nets -of_objects $pin]] {
-        if {[get_property $candidate direction] eq "output"} {
-            set driver $candidate
-        }
-    }
+    set driver [eco_vt_driver $pin]
     if {$driver eq ""} {
         utl::error FLW 90 "no driving cell for $name over its slew limit"
     }
@@ -147,23 +143,7 @@ foreach net [lsort -unique $nets] {
 global_route -end_incremental
 
 set drc_report $out/6_eco_drc.rpt
-file delete -force $drc_report
-detailed_route \
-    -output_drc $drc_report \
-    -or_seed 7 \
-    -droute_end_iter 24 \
-    -verbose 1
-
-set left 0
-if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    foreach line [split [read $file] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr left
-        }
-    }
-    close $file
-}
+set left [detailed_route_counted $drc_report 24]
 if {$left > 0} {
     utl::error FLW 94 "$left router violations after the ECO reroute, see $drc_report"
 }

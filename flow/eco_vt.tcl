@@ -142,17 +142,23 @@ proc eco_vt_slew_pins {limit margin} {
     return $pins
 }
 
+# The output pin that drives the net of pin, or an empty list
+proc eco_vt_driver {pin} {
+    set driver {}
+    foreach candidate [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $candidate direction] eq "output"} {
+            set driver $candidate
+        }
+    }
+    return $driver
+}
+
 proc eco_vt_slew {limit margin hold_floor} {
     set swapped 0
     set done {}
     foreach name [eco_vt_slew_pins $limit $margin] {
         set pin [get_pins $name]
-        set driver {}
-        foreach candidate [get_pins -of_objects [get_nets -of_objects $pin]] {
-            if {[get_property $candidate direction] eq "output"} {
-                set driver $candidate
-            }
-        }
+        set driver [eco_vt_driver $pin]
         if {$driver eq ""} {
             utl::warn FLW 70 "vt eco: no driving cell for $name over its slew limit"
             continue

@@ -130,8 +130,9 @@ set global_seconds [expr {[clock seconds] - $start}]
 # With the 3.552 um grid the router was down to 7 violations by iteration
 # 20, then spent over an hour of stubborn-tile passes on the last two, so
 # it stops at 24.
-set droute_end_iter 24
 source flow/detailed_route.tcl
+set drc_report $out/6_route_drc.rpt
+set violations [detailed_route_counted $drc_report 24]
 foreach obstruction $crossings {
     odb::dbObstruction_destroy $obstruction
 }

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/platform.tcl
+source flow/detailed_route.tcl
 
 set design $::env(DESIGN)
 set out    $::env(OUT)
@@ -199,23 +200,7 @@ if {[info exists ::env(ROUTE_FIX_PINS)]} {
 }
 global_route -end_incremental
 
-file delete -force $drc_report
-detailed_route \
-    -output_drc $drc_report \
-    -or_seed 7 \
-    -droute_end_iter 24 \
-    -verbose 1
-
-set left 0
-if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    foreach line [split [read $file] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr left
-        }
-    }
-    close $file
-}
+set left [detailed_route_counted $drc_report 24]
 write_db $out_db
 utl::report "round $round rerouted $rerouted nets, $left router violations left"
 

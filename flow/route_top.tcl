@@ -79,8 +79,9 @@ set global_seconds [expr {[clock seconds] - $start}]
 # Detailed route
 # ----------------------------------------------------------------------------
 
-set droute_end_iter 64
 source flow/detailed_route.tcl
+set drc_report $out/6_route_drc.rpt
+set violations [detailed_route_counted $drc_report 64]
 write_db $out/6_route.odb
 
 # ----------------------------------------------------------------------------
