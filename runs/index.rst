@@ -41,4 +41,6 @@ No. Level and netlist    Stage      WNS (ps) TNS (ps)   Hold (ps) GR overflow DR
 24  lpm_top, link down   sign-off   +65.2    0          +4.2      0           0       2,122    second_pass.rst
 25  lpm_port, release    sign-off   +23.5    0          +3.1      0           0       4,405    release.rst
 26  lpm_top, release     sign-off   +65.2    0          +4.2      0           0       2,122    release.rst
+27  lpm_port, flow join  sign-off   +23.5    0          +3.1      0           0       4,405    release.rst
+28  lpm_top, flow join   sign-off   +65.2    0          +4.2      0           0       2,122    release.rst
 === ==================== ========== ======== ========== ========= =========== ======= ======== =======================

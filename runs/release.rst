@@ -124,9 +124,33 @@ and 1,647 top ports at each mode and corner).
   the status sender's ready term, one requester-ID slot clock gate
   inverted, and the status receiver's capture term. ``runs/bench_mutants.rst``
   gives why no run shows them at the pins.
-* The violation count after detailed routing is written three times, the
-  DRT-1231 retry twice and the slew pass's driver search twice
-  (``runs/second_pass.rst``, section 7). Joining them changes the routing
-  stages' inputs.
 * Gate-level simulation with delays was not run; ``signoff`` simulates the
   netlists without delay.
+
+6 Runs 27 and 28: the routing code joined
+=========================================
+
+After the release, commit 4185fe9 joined the three repeated pieces of the
+routing stages (``runs/second_pass.rst``, section 7): the detailed route
+with its violation count is one procedure in ``flow/detailed_route.tcl``
+for the route, reroute and ECO route stages of both levels, the retry on
+DRT-1231 is one shell function in ``flow/access_retry.sh`` for both
+drivers, and the slew pass's driver search is one procedure
+(``eco_vt_driver``). Before the run, both drivers were run on a stand-in for
+OpenROAD that stops once on a pin without access point and then ends a
+round with violations left: the reroute driver retried with the pin, went
+to a second round and ended with status 0, and with a stand-in that
+crashes it ended with status 1, as before.
+
+``make signoff THREADS=8`` from a fresh clone of 4185fe9 with no build
+folder (runs 27 and 28) ran from 14:30:17 to 16:33:32, beside a run of the
+continuous-integration script, and ended ``sign-off: 11 passed, 0
+failed``, with SIGNOFF PASS at both levels. Against the release, the
+router's violation count at every iteration of the partition's detailed
+route, its report, the reroute rounds, the ECO's swap list, both levels'
+final DEF and netlist and the flat-timing excerpt are the same byte for
+byte, and the partition's SPEF differs only in its date line. Of the 89 and
+97 figures in the two ``report.json`` files, only ``rtl_simulation_s``
+differs (10.3 s against 10.1 s, and 10.0 s against 11.2 s), a wall-clock
+time. The own checks printed the same lines. Release 1.0 stays commit
+b9c13fc, and from 4185fe9 on the flow rebuilds it unchanged.

@@ -31,8 +31,11 @@ goals of the locked limits.
 Open or estimated at release 1.0 (`runs/release.rst`, section 5): hold at
 FF is thin (+3.1 ps in the partition, +3.5 ps flat); three top-level
 mutants survive (27 of 30 caught, bar 26); power, IR drop and paths
-through the SRAMs are estimates; the routing stages repeat three small
-pieces of code; gate-level simulation with delays was not run.
+through the SRAMs are estimates; gate-level simulation with delays was not
+run. After the release, commit 4185fe9 joined three repeated pieces of the
+routing code, and a clean `make signoff` of it (runs 27 and 28) rebuilt
+the release's DEF and netlists byte for byte with every sign-off figure
+equal (`runs/release.rst`, section 6).
 
 ![Routed top: four partitions around the spine](runs/pictures/lpm_top_run24_routed.png)
 
