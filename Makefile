@@ -333,3 +333,4 @@ signoff: port-gds port-views top-gds kit-views $(PORT_DIR)/pins.txt $(TOP_DIR)/p
 # ----------------------------------------------------------------------------
 
 include flow/handoff.mk
+include eco/eco.mk
