@@ -41,3 +41,64 @@ $(ECO_DIR)/1_synth.v: $(ECO_SRC)/patched $(ECO_DIR)/synth.stamp
 	    || { tail -20 $(ECO_DIR)/1_synth.log; exit 1; }
 
 eco-synth: $(ECO_DIR)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Cone plan against the release's routed netlist
+# ----------------------------------------------------------------------------
+
+# The RTL ties the spine's scan outputs, which scan stitching drives, so
+# they are no endpoint of the ECO.
+KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT, \
+                $(wildcard $(KIT_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+            $(KIT_NLDM)/fakeregfile_64x64.lib $(KIT_NLDM)/fakeregfile_128x64.lib
+
+$(ECO_DIR)/plan.stamp: FORCE
+	@$(STAMP) $@ flow/eco_cones.py
+
+$(ECO_DIR)/eco_plan.tcl: $(TOP_DIR)/6_final.odb $(ECO_DIR)/1_synth.v $(PORT_DIR)/$(PORT)_slow.lib $(ECO_DIR)/plan.stamp
+	python3 flow/eco_cones.py $(TOP_DIR)/6_final.v $(ECO_DIR)/1_synth.v $@.tmp $(ECO_DIR)/eco_plan.txt \
+	    --ignore='port:scan_out*' $(ECO_LIBS) $(PORT_DIR)/$(PORT)_slow.lib
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database, then fill, extraction and GDS as in the release
+# ----------------------------------------------------------------------------
+
+ECO_ENV = DESIGN=$(TOP) OUT=$(ECO_DIR) PORT_DIR=$(PORT_DIR) START_ODB=$(TOP_DIR)/6_final.odb
+
+$(ECO_DIR)/eco.stamp: FORCE
+	@$(STAMP) $@ flow/eco_top.sh flow/eco_top.tcl flow/access_retry.sh flow/detailed_route.tcl constraints/$(TOP).sdc $(FLOW_COMMON)
+
+$(ECO_DIR)/6_route.odb: $(ECO_DIR)/eco_plan.tcl $(PORT_TIMING) $(ECO_DIR)/eco.stamp
+	$(ECO_ENV) OPENROAD=$(OPENROAD) bash flow/eco_top.sh
+
+$(ECO_DIR)/finish.stamp: FORCE
+	@$(STAMP) $@ flow/finish_top.tcl flow/fill.tcl flow/extract.tcl flow/area.tcl flow/htree_measure.tcl constraints/$(TOP).sdc $(FLOW_COMMON)
+
+# The release's spine trim is in the start database already, and applying
+# it again changes no cell.
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_route.odb $(ECO_DIR)/finish.stamp
+	cp $(TOP_DIR)/6_route_trim.txt $(ECO_DIR)/6_route_trim.txt
+	$(ECO_ENV) $(OR_RUN) flow/finish_top.tcl > $(ECO_DIR)/6_final.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/6_final.log; exit 1; }
+
+$(ECO_DIR)/gds.stamp: FORCE
+	@$(STAMP) $@ flow/gds.py
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb $(PORT_DIR)/6_final.gds $(ECO_DIR)/gds.stamp
+	$(ECO_ENV) $(KLAYOUT) -zz -rd level=top -r flow/gds.py > $(ECO_DIR)/6_gds.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/6_gds.log; exit 1; }
+
+$(ECO_DIR)/pins.stamp: FORCE
+	@$(STAMP) $@ flow/handoff_pins.tcl $(FLOW_COMMON)
+
+$(ECO_DIR)/pins.txt: $(ECO_DIR)/6_final.odb $(ECO_DIR)/pins.stamp
+	LEVEL=$(TOP) ODB=$(ECO_DIR)/6_final.odb OUT=$@ $(OR_RUN) flow/handoff_pins.tcl \
+	    > $(ECO_DIR)/pins.log 2>&1 || { tail -20 $(ECO_DIR)/pins.log; exit 1; }
+
+.PHONY: eco-plan eco-route eco-final eco-gds
+eco-plan: $(ECO_DIR)/eco_plan.tcl
+eco-route: $(ECO_DIR)/6_route.odb
+eco-final: $(ECO_DIR)/6_final.odb
+eco-gds: $(ECO_DIR)/6_final.gds $(ECO_DIR)/pins.txt

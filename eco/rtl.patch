@@ -1,11 +1,14 @@
 diff -u a/rtl/lpm_cfg_tx.v b/rtl/lpm_cfg_tx.v
 --- a/rtl/lpm_cfg_tx.v
 +++ b/rtl/lpm_cfg_tx.v
-@@ -24,18 +24,34 @@
+@@ -24,18 +24,37 @@
      // ------------------------------------------------------------------------
  
      reg  [12:0] dirty;
 -    reg  [3:0]  select;
++    // Kept binary rather than recoded one-hot, so the pointer costs four
++    // flops
++    (* fsm_encoding = "none" *)
 +    reg  [3:0]  last;
 +    reg  [3:0]  first_after;
 +    reg  [3:0]  first_any;
@@ -39,7 +42,7 @@ diff -u a/rtl/lpm_cfg_tx.v b/rtl/lpm_cfg_tx.v
      wire        send    = ready & (|dirty);
      wire [12:0] cleared = send ? (13'd1 << select) : 13'd0;
  
-@@ -47,6 +63,14 @@
+@@ -47,6 +66,14 @@
              dirty <= write | {13{resync}} | (dirty & ~cleared);
      end
  

@@ -4,10 +4,20 @@
 # ============================================================================
 
 # make handoff RUN=N, after make signoff. Included at the end of the Makefile.
+# Release 1.1 takes the ECO's top: make handoff RUN=N RELEASE=1.1.
 
+RELEASE      ?= 1.0
+ifeq ($(RELEASE),1.0)
+HANDOFF_TOP  := $(TOP_DIR)
 HANDOFF      := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
-HANDOFF_ENV   = TOP_DIR=$(TOP_DIR) PORT_DIR=$(PORT_DIR)
+else ifeq ($(RELEASE),1.1)
+HANDOFF_TOP  := $(BUILD)/eco1
+HANDOFF      := $(BUILD)/handoff_1.1
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
+HANDOFF_WORK := $(HANDOFF)_work
+HANDOFF_ENV   = TOP_DIR=$(HANDOFF_TOP) PORT_DIR=$(PORT_DIR)
 
 .PHONY: handoff
 
@@ -24,10 +34,10 @@ endif
 # The final files are read but never named as prerequisites, so that the
 # hand-off never starts a flow stage. A stamp of their content redoes the
 # hand-off when a later run replaces them.
-HANDOFF_INPUTS := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef \
-                  $(TOP_DIR)/6_final.gds $(PORT_DIR)/6_final.odb $(PORT_DIR)/6_final.v \
+HANDOFF_INPUTS := $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.v $(HANDOFF_TOP)/6_final.spef \
+                  $(HANDOFF_TOP)/6_final.gds $(PORT_DIR)/6_final.odb $(PORT_DIR)/6_final.v \
                   $(PORT_DIR)/6_final.spef $(PORT_DIR)/$(PORT).lef $(PORT_VIEWS) \
-                  $(PORT_DIR)/pins.txt $(TOP_DIR)/pins.txt
+                  $(PORT_DIR)/pins.txt $(HANDOFF_TOP)/pins.txt
 
 $(HANDOFF_WORK)/inputs.stamp: FORCE
 	@$(STAMP) $@ $(HANDOFF_INPUTS)
@@ -45,10 +55,10 @@ HANDOFF_COPIES := $(HANDOFF)/top/$(TOP).gds $(HANDOFF)/top/$(TOP).v \
 # the top are one extraction written twice, as the flow reads it
 $(HANDOFF_COPIES) &: $(HANDOFF_WORK)/inputs.stamp
 	mkdir -p $(HANDOFF)/top $(HANDOFF)/port
-	cp $(TOP_DIR)/6_final.gds $(HANDOFF)/top/$(TOP).gds
-	cp $(TOP_DIR)/6_final.v $(HANDOFF)/top/$(TOP).v
-	cp $(TOP_DIR)/6_final.spef $(HANDOFF)/top/$(TOP)_ss.spef
-	cp $(TOP_DIR)/6_final.spef $(HANDOFF)/top/$(TOP)_ff.spef
+	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/top/$(TOP).gds
+	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/top/$(TOP).v
+	cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF)/top/$(TOP)_ss.spef
+	cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF)/top/$(TOP)_ff.spef
 	cp $(PORT_DIR)/$(PORT).lef $(HANDOFF)/port/$(PORT).lef
 	cp $(PORT_DIR)/6_final.v $(HANDOFF)/port/$(PORT).v
 	cp $(PORT_DIR)/6_final.spef $(HANDOFF)/port/$(PORT).spef
@@ -106,9 +116,13 @@ $(HANDOFF)/sdc/check_%.txt: $(HANDOFF_WORK)/inputs.stamp $(HANDOFF_WORK)/sdc.sta
 
 # Written by the level's build (flow/handoff_pins.tcl), and held by sign-off
 # to the committed copies in doc/pins
-$(HANDOFF)/pins/%.txt: $(HANDOFF_WORK)/inputs.stamp
+$(HANDOFF)/pins/$(PORT).txt: $(HANDOFF_WORK)/inputs.stamp
 	mkdir -p $(HANDOFF)/pins
-	cp $(BUILD)/$*/pins.txt $@
+	cp $(PORT_DIR)/pins.txt $@
+
+$(HANDOFF)/pins/$(TOP).txt: $(HANDOFF_WORK)/inputs.stamp
+	mkdir -p $(HANDOFF)/pins
+	cp $(HANDOFF_TOP)/pins.txt $@
 
 # ----------------------------------------------------------------------------
 # Manifest

@@ -5,7 +5,7 @@
 # openroad -exit -no_init scripts/check_floorplan.tcl
 # LEVELS (default "lpm_port lpm_top"), BUILD (default build) and FLOW
 # (default flow) choose what is read. ROUTED=1 also reads the routed
-# partition.
+# partition, and TOP_ODB names a top database other than the placed one.
 
 set levels     [expr {[info exists ::env(LEVELS)] ? $::env(LEVELS) : "lpm_port lpm_top"}]
 set build_dir  [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
@@ -514,7 +514,8 @@ proc check_top {} {
         result [expr {$value ne "" && $value <= $::plain_channel_max}] "lpm_top $name setting" "$value um"
     }
 
-    set block [load_block $::build_dir/lpm_top/4_place.odb]
+    set odb [expr {[info exists ::env(TOP_ODB)] ? $::env(TOP_ODB) : "$::build_dir/lpm_top/4_place.odb"}]
+    set block [load_block $odb]
     if {$block eq "NULL"} {
         return
     }
