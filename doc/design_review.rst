@@ -93,3 +93,38 @@ The budget pass also worked the release pick at SS, the insertion delay, the
 tap spread, the wake paths and the south pin field, and found them within
 budget. Hold between the spine and the partitions at FF had about 8 ps to
 spare, so it is budgeted in the plan (section 7).
+
+2 Review of release 1.0
+=======================
+
+The released RTL was read against the specification for ordinary traffic,
+the power unit, the spine and the register file, and for limits, resets and
+link down, with a short directed simulation of each failing case. The table
+below lists the three findings and their fixes in release 1.1. For each it
+names the bench run (``test=NAME``) on the 1.1 sources and, in parentheses,
+what the covering phase of that run checks.
+
+===== ============================================ ========= ============================================ ==================================
+No.   Failing case                                 Severity  Fix                                          Covered by
+===== ============================================ ========= ============================================ ==================================
+F1    CTRL is written on every ``fabric_clk``      serious   ECO for 1.1: waiting words are sent in turn, test=registers (one word written
+      cycle and PCTRL0 once in the middle. The               starting after the last word sent. The worst again on every cycle while another
+      configuration sender always takes the                  case is derived in the specification         is written once, its core value
+      lowest-numbered waiting word, so PCTRL0 does           (section 5)                                  checked within the bound)
+      not reach the core while the CTRL writes go
+      on, against the specification's 2 us rule
+      for written values (section 5)
+F2    ``core_rst_n`` falls just before edge E0     serious   ECO for 1.1: every ready that accepts a      test=core_reset (reset falling
+      with ``sw0_tlp_valid`` and ``sw0_tlp_ready``           ``core_clk`` transfer is gated by the        just before an edge with a beat
+      high. Ready has a synchronous reset, so the            synchronized reset. The data-link outputs    offered on every port: no beat
+      switch core hands over a beat at E0 and the            change at E1, which the specification now    taken at E0, data-link outputs at
+      spine discards it, against the rule that no            states with the data-link layer's rule for a their reset values from E2)
+      port accepts a transfer while the logic                beat taken there (section 2.1)
+      behind it is in reset
+F3    Both ports of a pair in L1 with L1.2         minor     None in the RTL, since 1.1 keeps the         test=pair (exit request and both
+      allowed, then a read for port 0.                       partition. The one-edge lag is stated in the allows compared edge by edge
+      ``dl0_exit_req`` rises at edge e and both              specification (section 4.8)                  around a read for each port)
+      ``dl<n>_l12_allow`` fall at e+1, so an exit
+      request and the allow are high together for
+      one cycle
+===== ============================================ ========= ============================================ ==================================

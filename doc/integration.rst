@@ -734,3 +734,39 @@ The following were not measured, or not recorded in a run record:
 * the transition at the clock pins, and the mean register arrival of either
   clock outside the standalone SDC headers;
 * peak current, the current of each bump and dynamic IR drop.
+
+9 Errata of release 1.0
+=======================
+
+Release 1.0 has the two errata in the table below, which release 1.1 fixes
+by a functional ECO. The table gives what an integrator of release 1.0 must
+do to avoid each.
+
+======== ==================================== ====================================
+Erratum  Case in release 1.0                  What the integrator must do
+======== ==================================== ====================================
+F1       The configuration sender always      Software must not keep writing one
+         takes the lowest-numbered waiting    control register while it waits for
+         word (CTRL, then PCTRL, L0S and      another to take effect. Once the
+         LTRTH of ports 0 to 3). A register   control-register writes stop, every
+         written on every ``fabric_clk``      written value is in the core within
+         cycle holds back every               2 us.
+         higher-numbered one for as long as
+         those writes go on, so a written
+         value can miss the 2 us rule.
+F2       ``sw<n>_tlp_ready`` has a            The switch core must take a beat
+         synchronous reset. When              handed over at E0 as lost with the
+         ``core_rst_n`` falls shortly before  TLPs that the reset discards. The
+         a ``core_clk`` edge E0, ready is     credit reload while
+         still high at E0, so the switch core ``sw<n>_credit_init`` is high covers
+         can hand over a beat there, which    its credits, so nothing else is
+         the port discards.                   needed.
+======== ==================================== ====================================
+
+In both releases the ``dl<n>_`` outputs change one edge after
+``sw<n>_credit_init``, at E1, the second ``core_clk`` edge after
+``core_rst_n`` falls, because the partitions take the reset through a
+register in the spine. The data-link layer takes a beat at E1 like any
+other, and it must discard a TLP that is still open after E1 when it samples
+``dl<n>_tl_reset`` high. The Monocacy-LPM interface, section 2.1 (Core reset
+alone), gives the edge of each output.

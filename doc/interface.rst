@@ -42,10 +42,12 @@ scan_in[34:0]  in     Scan chain inputs.
 scan_out[34:0] out    Scan chain outputs.
 ============== ====== ========================================================
 
-Each reset is synchronized to its own clock inside the block. Assertion takes
-effect at once; release takes effect on the second edge of the clock after
-the pin rises. The two resets are independent, and either may be applied
-alone while the other domain keeps running.
+Each reset is synchronized to its own clock inside the block. Assertion
+stops every transfer into the block at once, and the registered outputs take
+their reset values one or two edges later (section 2.1). Release takes effect
+on the second edge of the clock after the pin rises. The two resets are
+independent, and either may be applied alone while the other domain keeps
+running.
 
 2.1 Core reset alone
 --------------------
@@ -59,11 +61,45 @@ While the core domain is in reset, and in the first cycle after:
   ``dl<n>_l12_allow``, ``dl<n>_l1_accept`` and ``dl<n>_l1_reject`` are low);
 * ``up_l1_req`` and ``up_exit_req`` are low and ``up_ltr_valid`` is low.
 
-Every queued TLP is discarded. The switch core reloads its counts of this
-port's credits (section 4.3) while ``sw<n>_credit_init`` is high. The
-data-link layer takes the link down while ``dl<n>_tl_reset`` is high and
-initializes flow control again, so the block's counts of the link partner's
-credits restart at the next rise of ``dl<n>_link_up``.
+Let E0 be the first ``core_clk`` edge after ``core_rst_n`` falls. The outputs
+reach the values above at the edges given in the table below. The partitions
+take their reset through a register in the spine, so the data-link outputs
+follow one edge after the others.
+
+=================================================== ============== ==============
+Outputs                                             Change at      First sampled
+                                                                   at reset value
+=================================================== ============== ==============
+``sw<n>_tlp_ready``                                 fall of        E0
+                                                    ``core_rst_n``
+``sw<n>_credit_init``, ``sw<n>_cr_hdr``,            E0             E1
+``sw<n>_cr_data``, ``sw<n>_np_discard``,
+``up_l1_req``, ``up_exit_req``, ``up_ltr_valid``
+``dl<n>_tlp_valid``, ``dl<n>_tl_reset``,            E1             E2
+``dl<n>_l0s_req``, ``dl<n>_exit_req``,
+``dl<n>_l12_allow``, ``dl<n>_l1_accept``,
+``dl<n>_l1_reject``
+=================================================== ============== ==============
+
+No beat is taken on ``sw<n>_`` from E0 until ``sw<n>_credit_init`` has
+fallen. The data-link layer can still take a beat at E1, which the port
+offered before its own reset, and it takes that beat like any other. A TLP
+that is still open after E1 is never finished, and the data-link layer must
+discard it when it samples ``dl<n>_tl_reset`` high. A power request or answer
+sampled at E1 also comes from before the reset, and the link going down
+overrides it.
+
+Note that in release 1.0 ``sw<n>_tlp_ready`` has a synchronous reset and is
+still high at E0, so the switch core can hand over a beat at E0 that the
+port discards (erratum F2). The TLP of that beat is lost with the queued
+TLPs, and the credit reload covers its credits. The other outputs of release
+1.0 follow the table above.
+
+Every TLP still queued after E1 is discarded. The switch core reloads its
+counts of this port's credits (section 4.3) while ``sw<n>_credit_init`` is
+high. The data-link layer takes the link down while ``dl<n>_tl_reset`` is
+high and initializes flow control again, so the block's counts of the link
+partner's credits restart at the next rise of ``dl<n>_link_up``.
 
 ``sw<n>_credit_init`` falls at most 8 cycles after ``core_rst_n`` rises.
 ``sw<n>_tlp_ready`` is low in every cycle in which ``sw<n>_credit_init`` is
@@ -122,27 +158,28 @@ The switch core sends routed TLPs for port n on a 128-bit valid/ready
 stream. A beat is transferred in a cycle in which both ``sw<n>_tlp_valid``
 and ``sw<n>_tlp_ready`` are high.
 
-===================== ==== ===================================================
-Port                  Dir  Function
-===================== ==== ===================================================
-sw<n>_tlp_valid       in   Beat valid.
-sw<n>_tlp_ready       out  Beat accepted. High whenever the port is out of
-                           reset and ``sw<n>_credit_init`` is low.
-sw<n>_tlp_sop         in   First beat of a TLP (the header beat).
-sw<n>_tlp_eop         in   Last beat of a TLP.
-sw<n>_tlp_last_dw[1:0] in  On the last beat, the index of the last valid
-                           DW (0 to 3). Ignored on other beats.
-sw<n>_tlp_data[127:0] in   Beat data. DW0 is bits 31:0, DW3 bits 127:96.
-sw<n>_credit_init     out  High while the switch core must reload its
-                           credit counts for this port (section 2.1).
-sw<n>_cr_hdr[2:0]     out  Header credit return, one pulse a credit. Bit 0
-                           posted, bit 1 non-posted, bit 2 completion.
-sw<n>_cr_data[2:0]    out  Data credit return, one pulse a credit (16 bytes),
-                           bits as for ``sw<n>_cr_hdr``.
-sw<n>_np_discard      out  A non-posted request was discarded because the
-                           link went down (section 4.11), one pulse a
-                           request.
-===================== ==== ===================================================
+====================== ==== ===================================================
+Port                   Dir  Function
+====================== ==== ===================================================
+sw<n>_tlp_valid        in   Beat valid.
+sw<n>_tlp_ready        out  Beat accepted. High whenever the port is out of
+                            reset and ``sw<n>_credit_init`` is low. Falls
+                            with ``core_rst_n`` (section 2.1).
+sw<n>_tlp_sop          in   First beat of a TLP (the header beat).
+sw<n>_tlp_eop          in   Last beat of a TLP.
+sw<n>_tlp_last_dw[1:0] in   On the last beat, the index of the last valid
+                            DW (0 to 3). Ignored on other beats.
+sw<n>_tlp_data[127:0]  in   Beat data. DW0 is bits 31:0, DW3 bits 127:96.
+sw<n>_credit_init      out  High while the switch core must reload its
+                            credit counts for this port (section 2.1).
+sw<n>_cr_hdr[2:0]      out  Header credit return, one pulse a credit. Bit 0
+                            posted, bit 1 non-posted, bit 2 completion.
+sw<n>_cr_data[2:0]     out  Data credit return, one pulse a credit (16 bytes),
+                            bits as for ``sw<n>_cr_hdr``.
+sw<n>_np_discard       out  A non-posted request was discarded because the
+                            link went down (section 4.11), one pulse a
+                            request.
+====================== ==== ===================================================
 
 The header always occupies the whole first beat, so a 3DW header leaves DW3
 unused, and payload starts on the next beat. A TLP with no payload is one
@@ -180,7 +217,8 @@ with ``ORDER_ENTRIES`` = 32 as sized in the specification.
 
 Each port drives its data-link layer with a stream in the same format as
 ``sw<n>_``, and takes the link partner's credit limits, link state, power
-handshakes and LTR from it.
+handshakes and LTR from it. A core reset reaches these outputs one edge
+later than the ``sw<n>_`` outputs (section 2.1).
 
 ======================= ==== =================================================
 Port                    Dir  Function
@@ -416,6 +454,11 @@ ready on the same edge as one of them raises an exit request, L1.2 is not
 allowed. A data-link layer whose ``dl<n>_l12_allow`` falls while in L1.2
 returns the link to L1.0, which restarts the shared reference clock.
 
+The allow lags the exit request by one edge. When ``dl<n>_exit_req`` rises
+at edge e, ``dl<n>_l12_allow`` of both ports of the pair falls at edge e+1,
+so for one cycle the port's exit request and both allows are high together.
+A data-link layer that samples both high must act on the exit request.
+
 4.9 Upstream power management
 -----------------------------
 
@@ -545,7 +588,45 @@ L0SCNT    15:0    L0S_ENT   0       Rises of ``dl<n>_l0s_req``, modulo 2^16.
 ========= ======= ========= ======= ============================================
 
 Control registers (CTRL, PCTRL, L0S, LTRTH) read back the last value written
-at once. The core domain runs a written value within 2 us of the write.
+at once. A written value is in the core domain's copy at most 420 ns after
+the ``fabric_clk`` edge that ends the write's data phase. ``UP_L1_EN`` is run
+from that copy, and the ports run PCTRL, L0S and LTRTH one ``core_clk`` cycle
+later. The bound is derived below.
+
+Configuration crosses to the core domain as 13 words, numbered in this order:
+CTRL, then PCTRL, L0S and LTRTH of port 0, port 1, port 2 and port 3. A write
+marks its word as waiting, and a write to a word whose transfer is under way
+marks it again, so the core ends with the last value written. Waiting words
+are sent one at a time, in turn by number, starting after the last word sent.
+One word takes 8 ``fabric_clk`` cycles (32 ns) from one request to the next,
+as the table below gives.
+
+================================================================ ==========
+Step of one word                                                 fabric_clk
+                                                                 cycles
+================================================================ ==========
+Request held until the acknowledge crosses back (3 ``core_clk``  3
+cycles, then two synchronizer stages)
+Request low until the dropped acknowledge crosses back (3        2
+``core_clk`` cycles, then two synchronizer stages)
+Acknowledge seen low for 2 cycles (section 2.2)                  2
+Next word loaded and its request raised                          1
+Total                                                            8
+================================================================ ==========
+
+The core copy of a word is updated at most 4 ns after the ``fabric_clk`` edge
+that raises its request: up to 1 ns to the first ``core_clk`` edge, then the
+second synchronizer stage, the capture and the update. The worst case is a
+word written again at the edge at which its previous value is sent, while
+each of the other 12 words is written again before its turn comes. The new
+value then waits for those 12 words and is sent 13 x 32 ns = 416 ns after the
+write, and it is in the core copy 4 ns later, at 420 ns.
+
+Note that release 1.0 always sends the lowest-numbered waiting word, so a
+word written on every ``fabric_clk`` cycle holds back every higher-numbered
+word for as long as those writes go on (erratum F1). In release 1.0 a written
+value is in the core within 2 us of the last write to any control register.
+
 Status and counter registers show a value sampled in the core domain no more
 than 2 us before the read; a read never returns a value older than one that
 an earlier read returned. With core traffic stopped, a read made 2 us later
@@ -577,7 +658,13 @@ in egress                                        takes its last beat: the reques
 The partner's exit during L1.2 entry             ``dl<n>_l12_allow`` falls for both ports on one
                                                  edge (section 4.8).
 An AHB write to a control register while its     The core domain ends with the last value
-transfer to the core domain is in flight         written, within 2 us of that write.
+transfer to the core domain is in flight         written, within the bound of section 5 from
+                                                 that write.
+One control register written on every            Both reach the core within the bound of
+``fabric_clk`` cycle while another control       section 5 from their last write, because
+register is written                              waiting words are sent in turn. Release 1.0
+                                                 holds back the higher-numbered word until the
+                                                 writes stop (erratum F1).
 Two AHB writes to one register in consecutive    The second one wins.
 cycles
 First TLP beat in the first cycle that           Accepted and sent like any other.

@@ -70,6 +70,17 @@ Figures that rest on the SRAMs' typical-only view are estimates.
 | Mutants | sign-off bars: 85% all, 70% control | partition 30 of 30, 20 of 20; top 27 of 30, 20 of 20 | runs 25, 26 | b9c13fc |
 | Coverage | sign-off bar: 90% lines and branches | partition 100%, 100%; top 100%, 99.71% | runs 25, 26 | b9c13fc |
 
+## Errata of release 1.0
+
+Release 1.0 has two errata, which release 1.1 fixes by a functional ECO.
+The Monocacy-LPM integration notes give both in section 9 (Errata of
+release 1.0).
+
+| Erratum | Case in release 1.0 | What an integrator of 1.0 must do |
+| --- | --- | --- |
+| F1 | The configuration sender always takes the lowest-numbered waiting word, so a control register written on every `fabric_clk` cycle holds back every higher-numbered one until those writes stop | Software must not keep writing one control register while it waits for another to take effect. Every written value is in the core within 2 us once the writes stop. |
+| F2 | `sw<n>_tlp_ready` has a synchronous reset, so when `core_rst_n` falls just before a `core_clk` edge the switch core can hand over a beat at that edge, which the port discards | The switch core must take that beat as lost with the TLPs that the reset discards. The credit reload covers its credits. |
+
 ## Use
 
 The test command, as continuous integration runs it:
