@@ -19,9 +19,14 @@ import random
 import re
 import sys
 
-WIDTH = 3072
+# Five densities of ones per leaf (1/2, 1/8, 7/8, 1/64, 63/64). The first
+# plan of the release ECO, at 3,072 values of three densities, matched 17
+# cone nets to old nets that differ in rare states, which the sign-off
+# equivalence check found.
+DENSITIES = ((None, 1), ("and", 3), ("or", 3), ("and", 6), ("or", 6))
+SEGMENT = 16384
+WIDTH = SEGMENT * len(DENSITIES)
 MASK = (1 << WIDTH) - 1
-SEGMENT = WIDTH // 3
 
 
 # ----------------------------------------------------------------------------
@@ -215,14 +220,11 @@ def leaf_value(key):
     if key == "constant:1":
         return MASK
     value = 0
-    for segment, combine in enumerate((None, "and", "or")):
-        words = [generator.getrandbits(SEGMENT) for _ in range(3)]
-        if combine == "and":
-            part = words[0] & words[1] & words[2]
-        elif combine == "or":
-            part = words[0] | words[1] | words[2]
-        else:
-            part = words[0]
+    for segment, (combine, count) in enumerate(DENSITIES):
+        part = generator.getrandbits(SEGMENT)
+        for _ in range(count - 1):
+            word = generator.getrandbits(SEGMENT)
+            part = part & word if combine == "and" else part | word
         value |= part << (segment * SEGMENT)
     return value
 
