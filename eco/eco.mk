@@ -33,10 +33,12 @@ eco-src: $(ECO_SRC)/patched
 # Synthesis of the patched top, with the release's settings
 # ----------------------------------------------------------------------------
 
-$(ECO_DIR)/synth.stamp: FORCE
-	@STAMP_VARS="$(THREADS)" $(STAMP) $@ $(ECO_DIR)/src.stamp flow/synth.tcl
+# The stamp holds the patched RTL alone, so a bench change resynthesizes
+# nothing
+$(ECO_DIR)/synth.stamp: $(ECO_SRC)/patched FORCE
+	@STAMP_VARS="$(THREADS)" $(STAMP) $@ $(ECO_RTL) flow/synth.tcl
 
-$(ECO_DIR)/1_synth.v: $(ECO_SRC)/patched $(ECO_DIR)/synth.stamp
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.stamp
 	DESIGN=$(TOP) OUT=$(ECO_DIR) RTL="$(ECO_RTL)" YOSYS_MAX_THREADS=1 $(YOSYS) -c flow/synth.tcl > $(ECO_DIR)/1_synth.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/1_synth.log; exit 1; }
 
