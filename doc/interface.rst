@@ -82,7 +82,12 @@ Outputs                                             Change at      First sampled
 =================================================== ============== ==============
 
 No beat is taken on ``sw<n>_`` from E0 until ``sw<n>_credit_init`` has
-fallen. The data-link layer can still take a beat at E1, which the port
+fallen. Ready falls through the reset synchronizer and the spine's reset
+tree, at most 468 ps after ``core_rst_n`` at SS (262 ps at FF, run 31
+timed with the flip-flops' clear arcs), so
+``core_rst_n`` must fall at least 0.5 ns before E0 for ready to be low at
+E0. A fall closer to E0 can leave ready high at E0, and the beat handed over
+there is then discarded as in release 1.0. The data-link layer can still take a beat at E1, which the port
 offered before its own reset, and it takes that beat like any other. A TLP
 that is still open after E1 is never finished, and the data-link layer must
 discard it when it samples ``dl<n>_tl_reset`` high. A power request or answer
