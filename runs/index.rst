@@ -43,4 +43,7 @@ No. Level and netlist    Stage      WNS (ps) TNS (ps)   Hold (ps) GR overflow DR
 26  lpm_top, release     sign-off   +65.2    0          +4.2      0           0       2,122    release.rst
 27  lpm_port, flow join  sign-off   +23.5    0          +3.1      0           0       4,405    release.rst
 28  lpm_top, flow join   sign-off   +65.2    0          +4.2      0           0       2,122    release.rst
+29  lpm_top, ECO 1.1     ECO route  -13.7    -23.6      +5.1                  0                release_1_1.rst
+30  lpm_top, ECO 1.1     sign-off   +35.8    0          +4.2                  0       2,134    release_1_1.rst
+31  lpm_top, ECO 1.1     sign-off   +35.3    0          +4.2                  0       2,133    release_1_1.rst
 === ==================== ========== ======== ========== ========= =========== ======= ======== =======================
