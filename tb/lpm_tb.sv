@@ -19,6 +19,7 @@ module lpm_tb;
   logic        fabric_clk = 0;
   logic        core_rst_n = 0;
   logic        fabric_rst_n = 0;
+  logic        scan_en = 0;
   logic        checks_on = 0;
   int          bench_errors = 0;
   logic [31:0] random_state = 32'h5EED_0001;
@@ -36,10 +37,16 @@ module lpm_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  // fabric_clk is 250 MHz and free-running against core_clk
+  // fabric_clk is 250 MHz and free-running against core_clk. The registers
+  // run makes it 0.4% slow, so that its edges slide along the core cycle and
+  // the status transfers meet the core edges at every phase.
+  real         fabric_half_ns = 2.0;
+
   initial begin
     #0.37;
-    forever #2.0 fabric_clk = ~fabric_clk;
+    if (test_name == "registers")
+      fabric_half_ns = 2.008;
+    forever #(fabric_half_ns) fabric_clk = ~fabric_clk;
   end
 
   // ==========================================================================
@@ -112,7 +119,7 @@ module lpm_tb;
     .fabric_clk       (fabric_clk),
     .core_rst_n       (core_rst_n),
     .fabric_rst_n     (fabric_rst_n),
-    .scan_en          (1'b0),
+    .scan_en          (scan_en),
     .test_mode        (1'b0),
     .scan_in          (35'd0),
     .scan_out         (scan_out),
@@ -1013,6 +1020,19 @@ module lpm_tb;
                        expected[p]));
   endtask
 
+  // scan_en high across the falling edge of core_clk and low at every rising
+  // edge of either clock. A clock gate takes its enable at the rising edge
+  // only, so these pulses must change nothing in function mode.
+  task automatic scan_en_pulses(input int cycles);
+    repeat (cycles) begin
+      @(posedge core_clk);
+      #(0.2 * period_ns);
+      scan_en = 1;
+      #(0.45 * period_ns);
+      scan_en = 0;
+    end
+  endtask
+
   task automatic test_ordering();
     int base [4];
     int expected [4];
@@ -1158,6 +1178,28 @@ module lpm_tb;
       grant_all(FC_PD, 1);
       drain($sformatf("RO completion passing, round %0d", round), 300);
     end
+
+    // IDO read past a stalled write in every posted slot, with scan_en
+    // pulses while the read is enqueued
+    for (int p = 0; p < 4; p++) begin
+      base[p] = tlp_out[p];
+      grant(p, FC_NPH, 1);
+      for (int k = 0; k < 64; k++)
+        send(p, K_MWR, 1, 0, 0, ID_A);
+    end
+    wait_accepted("every posted slot live");
+    for (int p = 0; p < 4; p++)
+      send(p, K_MRD, 0, 0, 1, ID_B);
+    scan_en_pulses(40);
+    for (int p = 0; p < 4; p++)
+      expected[p] = base[p] + 1;
+    expect_out(expected, "IDO read with scan_en pulses");
+    for (int k = 0; k < 8; k++) begin
+      grant_all(FC_PH, 8);
+      grant_all(FC_PD, 8);
+      wait_cycles(16);
+    end
+    drain("IDO read with scan_en pulses");
 
     // posted payload arriving while every non-posted payload row is taken
     for (int p = 0; p < 4; p++) begin
@@ -1893,13 +1935,14 @@ module lpm_tb;
     return 16'(value - 16'(oldest)) <= 16'(newest + 1 - oldest);
   endfunction
 
-  task automatic check_counters_live();
+  task automatic check_counters_live(input int reads, input int depth = 0);
     logic [31:0] data;
     int          lookback;
     lookback = int'(2000.0 / period_ns) + 8;
-    for (int k = 0; k < 60; k++) begin
+    for (int k = 0; k < reads; k++) begin
       int p;
       p = k % 4;
+      keep_fed(depth);
       ahb.read(port_reg(p, REG_TLPCNT), data);
       if (!count_in_window(data[15:0], history_in[p], lookback) ||
           !count_in_window(data[31:16], history_out[p], lookback))
@@ -2024,7 +2067,7 @@ module lpm_tb;
         send_random(p);
     end
     wait_cycles(2100);
-    check_counters_live();
+    check_counters_live(360, 16);
     for (int p = 0; p < 4; p++) begin
       ready_percent[p] = 100;
       gap_percent[p] = 0;
@@ -2834,6 +2877,59 @@ module lpm_tb;
   endtask
 
   // ==========================================================================
+  // reset_overlap: fabric reset inside a long core reset
+  // ==========================================================================
+
+  // The core domain sends no status word while in reset and restarts its
+  // counters at zero, so no count may survive a fabric reset made inside a
+  // core reset. The rounds start the core reset at different words of the
+  // status round robin.
+  task automatic test_reset_overlap();
+    logic [31:0] data;
+    logic [11:0] counters [3];
+
+    counters = '{REG_TLPCNT, REG_L1CNT, REG_L0SCNT};
+
+    bring_up();
+    for (int round = 0; round < 6; round++) begin
+      // every counter of every port above zero
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < 8; k++)
+          send_random(p);
+      drain($sformatf("reset overlap round %0d", round));
+      all_to_l1("reset overlap");
+      wake_all("reset overlap");
+      wait_cycles(400 + 41 * round);
+
+      // core reset held past 2 us, fabric reset inside it
+      @(negedge core_clk);
+      #(period_ns / 4.0);
+      core_rst_n = 0;
+      #(2100ns);
+      @(negedge fabric_clk);
+      fabric_rst_n = 0;
+      repeat (3) @(negedge fabric_clk);
+      fabric_rst_n = 1;
+      shadow_reset();
+      repeat (3) @(negedge fabric_clk);
+      for (int p = 0; p < 4; p++)
+        for (int r = 0; r < 3; r++) begin
+          ahb.read(port_reg(p, counters[r]), data);
+          if (data !== 32'h0)
+            fail($sformatf("fabric reset inside a core reset, round %0d: register %03h reads %08h",
+                           round, port_reg(p, counters[r]), data));
+        end
+
+      @(negedge core_clk);
+      #(period_ns / 4.0);
+      core_rst_n = 1;
+      unsettle();
+      wait_links("after overlapping resets");
+      wait_settled();
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2855,6 +2951,7 @@ module lpm_tb;
         test_core_reset();
         test_credit_init();
         test_reset_mid_tlp();
+        test_reset_overlap();
       end
       "fabric_reset": begin
         test_fabric_reset();

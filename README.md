@@ -88,7 +88,8 @@ The test command, as continuous integration runs it:
     make test
 
 Continuous integration runs the bench, mutants and coverage through
-`signoff`, the four-state reset check, both levels through placement (the
+`signoff`, the bench and mutants of the release 1.1 ECO on its patched
+sources, the four-state reset check, both levels through placement (the
 top on the placed partition's abstract), `signoff --early` on both placed
 levels and the floorplan and scan check.
 
@@ -96,9 +97,10 @@ levels and the floorplan and scan check.
 |---|---|
 | `make port-place`, `make top-place` | each level through placement |
 | `make port-gds port-views` | the routed partition (with a reroute stage in rounds for nets left in router violations, a threshold-voltage ECO and a slew-buffer ECO with its own reroute), its GDS, LEF and a Liberty model per corner |
-| `make handoff RUN=N` | the chip hand-off views, standalone constraints (checked port by port against the project's), pin orders and flat timing from the final databases, with a manifest; last run on runs 23 and 24 |
+| `make eco-gds` | release 1.1: the patched sources (`eco/*.patch` on a copy in `build/eco1/src`), their synthesis, the cone plan against the release 1.0 top netlist, the ECO on the release 1.0 top database, fill, extraction, GDS and pin order |
+| `make handoff RUN=N [RELEASE=1.1]` | the chip hand-off views, standalone constraints (checked port by port against the project's), pin orders and flat timing from the final databases, with a manifest; release 1.1 takes the ECO's top |
 | `make top-gds` | the top on the routed partition, with the H-tree, to GDS, netlist and SPEF |
-| `make signoff` | every level from the sources to GDS and both pin orders, then `signoff` on both levels (which holds the committed pin orders in `doc/pins/` to the built ones) and the project's own checks (scan shift, flat timing with its worst-path excerpt, SLVT share, floorplan, clock figures, four-state reset) |
+| `make signoff` | every level from the sources to GDS and both pin orders, release 1.0 and then the 1.1 ECO, then `signoff` on both levels of 1.0 and on the ECO (`signoff/lpm_top-eco1.toml`), and the project's own checks on each (scan shift, flat timing with its worst-path excerpt, SLVT share, floorplan, clock figures, four-state reset) |
 | `make model` | the Murphi models of the release order and their broken variants |
 
 The build folder is `build/`. Stages are redone when their inputs' content
@@ -127,5 +129,6 @@ OpenROAD-flow-scripts platform folder (`$FLOW_HOME/platforms/asap7`).
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | scripts/ | the project's own checks and build helpers |
 | signoff/ | sign-off configuration, locked limits and open items |
+| eco/ | the release 1.1 patches of the RTL and bench, the patched design file and the ECO's make rules |
 | doc/ | specification, interface, design review |
 | runs/ | run table and records |
