@@ -119,3 +119,66 @@ The ECO stage itself rerouted 588 nets in run 31, those whose connections
 changed. The router's first pass left 981 violations, which four more
 passes cleared, and the other 293 nets' wires changed in that routing. The
 goal is kept and the miss stands in ``signoff/pending``.
+
+4 Bench
+=======
+
+Three top-level mutants had survived release 1.0 (27 of 30 caught). Each
+now has a test at the pins, and the top's draw on the 1.0 RTL is 30 of 30
+(20 of 20 in control logic), the partition's 30 of 30 and 20 of 20, from
+``signoff run --only design,bench,mutants,coverage`` on each level with the
+new bench.
+
+=========================== ========== ============================================
+Mutant                      Run        Test
+=========================== ========== ============================================
+``lpm_handshake_tx.v:56``,  registers  ``fabric_clk`` runs 0.4% slow (4.016 ns), so
+status sender ready term               its edges slide along the core cycle. With
+                                       the mutant some status words go more than 2
+                                       us without a refresh, which a 360-read
+                                       counter check under traffic finds. At
+                                       exactly 4.0 ns the mutant visits every word
+                                       and passes.
+``lpm_clock_gate.v:13``,    ordering   ``scan_en`` is pulsed high across each
+clock of slot 31's gate                falling edge of ``core_clk`` while an IDO
+inverted                               read waits behind stalled writes in every
+                                       posted slot. With the mutant slot 31 takes
+                                       the read's ID and port 3 holds the read.
+``lpm_handshake_rx.v:33``,  core_reset Six rounds of a fabric reset inside a core
+status receiver capture                reset longer than 2 us. With the mutant the
+term                                   receiver captures the sender's stale word
+                                       and a counter reads 1 instead of 0.
+=========================== ========== ============================================
+
+The ECO bench (``eco/bench.patch``) adds a phase for each finding of the
+review of release 1.0 to an existing run, since the bench already has
+twelve runs. F1 in ``registers`` writes CTRL on every fabric cycle and
+PCTRL0 once, 2 us in, and requires ``dl0_l0s_req`` to follow within 2 us,
+then checks all 13 words under a second CTRL stream. F2 in ``core_reset``
+drops ``core_rst_n`` 0.1 cycle before an edge at which all four ports offer
+a beat with ready high. F3 in ``pair`` allows the exit request and the
+L1.2 allow to be high together for at most one cycle. The patched bench was
+run once on the 1.0 RTL with the tool's Verilator build. Ten runs passed and
+``registers`` and ``core_reset`` failed, with these lines among others:
+
+.. code-block:: text
+
+   ERROR 56991.1 ns: config stream: PCTRL0 written at 52913.2 ns not in effect
+     within 2 us (dl0_l0s_req fell 4078 ns after the write, 70 ns after the
+     CTRL writes stopped)
+   ERROR 61860.1 ns: config stream: port 0 L0s after 256 idle cycles,
+     L0S_IDLE written 40
+   ERROR 46855.6 ns: reset at an edge: sw0_tlp_ready high at the edge after
+     core_rst_n fell
+   ERROR 46969.1 ns: reset at an edge: port 0 took 1 beats with core_rst_n low
+
+On the patched RTL all twelve runs pass and print ``PCTRL0 in effect 30 ns
+after its write``, ``all 13 words in effect`` and ``0 0 0 0 beats taken in
+reset``. The ECO draw is 29 of 30 (20 of 20 in control logic). Its survivor,
+``lpm_stat_rx.v:39`` with ``resync`` stuck at 1, keeps every configuration
+word dirty. Under 1.0's lowest-word-first sender that starved the other
+words and was caught. Under the 1.1 sender the same values are sent again
+in turn, and PCTRL0 took effect 199 ns after its write instead of 30 ns,
+within the 2 us bound, so no test at the pins can see it without a tighter
+bound than the specification gives. Coverage of the patched RTL is 100% of
+lines and 99.72% of branches.
