@@ -46,4 +46,10 @@ No. Level and netlist    Stage      WNS (ps) TNS (ps)   Hold (ps) GR overflow DR
 29  lpm_top, ECO 1.1     ECO route  -13.7    -23.6      +5.1                  0                release_1_1.rst
 30  lpm_top, ECO 1.1     sign-off   +35.8    0          +4.2                  0       2,134    release_1_1.rst
 31  lpm_top, ECO 1.1     sign-off   +35.3    0          +4.2                  0       2,133    release_1_1.rst
+32  lpm_port, release    sign-off   +23.5    0          +3.1      0           0       4,405    release_1_1.rst
+33  lpm_top, release     sign-off   +65.2    0          +4.2      0           0       2,122    release_1_1.rst
+34  lpm_top, ECO 1.1     sign-off   +35.3    0          +4.2                  0       2,133    release_1_1.rst
+35  lpm_port, bench      sign-off   +23.5    0          +3.1      0           0       4,405    release_1_1.rst
+36  lpm_top, bench       sign-off   +65.2    0          +4.2      0           0       2,122    release_1_1.rst
+37  lpm_top, ECO bench   sign-off   +35.3    0          +4.2                  0       2,133    release_1_1.rst
 === ==================== ========== ======== ========== ========= =========== ======= ======== =======================

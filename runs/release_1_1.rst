@@ -182,3 +182,68 @@ in turn, and PCTRL0 took effect 199 ns after its write instead of 30 ns,
 within the 2 us bound, so no test at the pins can see it without a tighter
 bound than the specification gives. Coverage of the patched RTL is 100% of
 lines and 99.72% of branches.
+
+5 Release run
+=============
+
+Runs 32 to 34 are one ``make signoff THREADS=8`` from a fresh clone of
+6992f38 with no build folder. It built both levels of 1.0, then the ECO,
+and ran ``signoff run`` on each level and the project's own checks, from
+22:38:22 to 01:31:10 (2 h 53 min, beside other work on the machine). The
+ECO stage gave the same counts as run 31 (336 added, 243 removed, 588 nets
+rerouted, 0 router violations) and the same frozen table. Runs 35 to 37 are
+a ``make signoff THREADS=8`` of bb8a0ad, which changes only the bench, in
+the working build folder. Its final DEF and netlist of both tops are
+byte-identical to runs 33 and 34.
+
+=================== ==================================== ====================================
+Step                Runs 32 to 34 (6992f38)              Runs 35 to 37 (bb8a0ad)
+=================== ==================================== ====================================
+``lpm_port``        SIGNOFF PASS, 29 passed              SIGNOFF PASS, 30 passed
+``lpm_top``         SIGNOFF PASS, 30 passed              SIGNOFF PASS, 31 passed
+``lpm_top-eco1``    SIGNOFF OPEN, 30 passed, goals open  SIGNOFF OPEN, 31 passed, goals open
+Own checks          19 passed                            19 passed
+=================== ==================================== ====================================
+
+The clone has no lock folder beside it, so lock is not applicable there.
+The table below compares the release 1.0 top (run 33) with the ECO top
+(run 34). Flat figures are from ``scripts/flat_timing.sh`` on both levels.
+
+============================== ============ ============
+Figure                         1.0 (run 33) 1.1 (run 34)
+============================== ============ ============
+Cells added / removed / moved  none         336 / 243 / 0
+Nets rerouted                  none         881
+Top setup at SS (sign-off)     +65.2 ps     +35.3 ps
+Top hold at FF (sign-off)      +4.2 ps      +4.2 ps
+Flat func setup SS / hold FF   +23.5 / +3.5 +23.5 / +3.5
+Flat func setup FF             +274.3 ps    +199.1 ps
+Clock tap spread SS / FF       2.3 / 1.4 ps 2.3 / 1.4 ps
+Insertion SS                   460.9 ps     460.9 ps
+Skew SS / FF                   61.6 / 35.5  61.6 / 35.5
+Top power, TT (estimate)       117.64 mW    117.65 mW
+Top cell area                  2,121.6 um2  2,132.9 um2
+============================== ============ ============
+
+The worst flat setup path at FF is now the new ready path
+(``u_core_reset.second_stage_reg`` to ``sw2_tlp_ready``). At SS the flat
+worst path stays in the partition.
+
+6 Open
+======
+
+* ``lpm_top-eco1:goals:nets_rerouted``, 881 against 700 (section 3).
+* ECO mutant survivor ``lpm_stat_rx.v:39`` (section 4).
+* ``core_rst_n`` must fall 0.5 ns before an edge for ready to be low at it.
+  The pin-to-pin path through the synchronizer's clear arc is not
+  constrained, and its 468 ps at SS comes from a timing run with the clear
+  arcs enabled on run 31's database.
+* The bench's egress-idle check ignores a credit grant that has just
+  arrived, so a grant of 64 posted credits at once to a stalled port raised
+  a false error on 1.0. The new phase grants 8 at a time.
+* The specification does not state that ``scan_en`` acts only at clock
+  edges in function mode, on which the slot gate test rests, nor what the
+  status registers read during a long core reset.
+* The gate-level runs of the new bench phases (gatesim in runs 35 to 37)
+  are zero-delay, as for 1.0. The hand-off of release 1.1 was not built in
+  this session.

@@ -10,41 +10,46 @@ four times as two mirrored pairs around a spine that fans out the streams,
 reports power state and latency tolerance upstream and holds the AHB-Lite
 register file.
 
-Release 1.0 is commit b9c13fc. One `make signoff THREADS=8` from a fresh
-clone of it, with an empty build folder, built both levels from the RTL to
-GDS in 1 h 50 min and gave SIGNOFF PASS at both levels, with every one of
-the project's own checks passing and the clock-tree figures within their
-limits: the partition in run 25 and the top in run 26
-(`runs/release.rst`). `signoff run --release` then gave SIGNOFF PASS at
-both levels on those databases, and `make handoff RUN=26` built the chip
-hand-off views from them. The release reproduced runs 23 and 24
-(`runs/second_pass.rst`) figure for figure. The RTL had changed after the
-freeze for two review cases (design review S5 and S6): link down discards
-the port's TLPs with their credits returned and reports each discarded
-non-posted request on `sw<n>_np_discard`, and the ingress drops beats
-outside a TLP (`runs/rtl_freeze.rst`). Power and IR drop rest on the
-SRAMs' estimated power, and paths through the SRAMs on their typical-only
-timing view, so those figures are estimates. The partition outline is
-frozen at 126.576 x 82.080 um and the die at 323.244 x 171.450 um, both
-goals of the locked limits.
+Release 1.1 is the release 1.0 design with errata F1 and F2 fixed by a
+functional ECO on the routed top of release 1.0 (`runs/release_1_1.rst`).
+The RTL of 1.0 stays as released. The RTL and bench changes are patches in
+`eco/`, which make applies to a copy, and `flow/eco_top.tcl` copies the
+changed cones into the release's top database: 336 cells added, 243
+removed, none moved, 4 registers joined to the fabric clock tree and scan
+chain, and 588 nets rerouted by the stage. The partition and its views are
+those of 1.0. One `make signoff THREADS=8` from a fresh clone of 6992f38 with an empty
+build folder (runs 32 to 34, 2 h 53 min) built and signed off 1.0 again
+(SIGNOFF PASS at both levels), then made the ECO and ran its checks: every
+own check passed and `lpm_top-eco1` gave SIGNOFF OPEN with 30 checks passed
+and only its nets goal open. With the bench of bb8a0ad, which adds the
+ECO's directed tests and three tests for the mutants that survived 1.0, a
+`make signoff` on the same databases (runs 35 to 37, every layout file
+byte-identical) gave SIGNOFF PASS for both 1.0 levels and SIGNOFF OPEN for
+the ECO with 31 checks passed.
 
-Open or estimated at release 1.0 (`runs/release.rst`, section 5): hold at
-FF is thin (+3.1 ps in the partition, +3.5 ps flat); three top-level
-mutants survive (27 of 30 caught, bar 26); power, IR drop and paths
-through the SRAMs are estimates; gate-level simulation with delays was not
-run. After the release, commit 4185fe9 joined three repeated pieces of the
-routing code, and a clean `make signoff` of it (runs 27 and 28) rebuilt
-the release's DEF and netlists byte for byte with every sign-off figure
-equal (`runs/release.rst`, section 6).
+Release 1.0 is commit b9c13fc, signed off in runs 25 and 26
+(`runs/release.rst`) and built again unchanged by every `make signoff`
+since. Its errata are listed below. Power and IR drop rest on the SRAMs'
+estimated power, and paths through the SRAMs on their typical-only timing
+view, so those figures are estimates. The partition outline is frozen at
+126.576 x 82.080 um and the die at 323.244 x 171.450 um, both goals of the
+locked limits.
 
-![Routed top: four partitions around the spine](runs/pictures/lpm_top_run24_routed.png)
+Open or estimated at release 1.1: the ECO's goal on rerouted nets is
+missed (881 nets against 700, `signoff/pending`), so `lpm_top-eco1` is
+SIGNOFF OPEN rather than PASS; hold at FF is thin (+3.1 ps in the
+partition, +4.2 ps at the top); one ECO mutant survives (29 of 30, bar 26);
+power, IR drop and paths through the SRAMs are estimates; gate-level
+simulation with delays was not run.
+
+![Routed top of release 1.1: four partitions around the spine](runs/pictures/lpm_top_eco1_routed.png)
 
 ## Targets and results
 
 Each figure names the run and the commit that gave it; flow runs are
-recorded in `runs/`. The figures below are those of the release run
-(runs 25 and 26, from a clean clone of b9c13fc), which equal those of runs
-23 and 24. Bench figures come from the `signoff run` of each level.
+recorded in `runs/`. The release 1.0 figures below are those of runs 25
+and 26, from a clean clone of b9c13fc, whose setup, hold and power runs 32, 33,
+35 and 36 gave again; the release 1.1 rows are those of the ECO. Bench figures come from the `signoff run` of each level.
 Figures that rest on the SRAMs' typical-only view are estimates.
 
 | Target | Specification | Measured | Run | Commit |
@@ -68,6 +73,11 @@ Figures that rest on the SRAMs' typical-only view are estimates.
 | Power, TT, workload | estimate | 117.6 mW top, 26.98 mW a partition (estimates) | runs 25, 26 | b9c13fc |
 | Slew at SS | <= 320 ps | partition 298.9 ps worst, top 285.3 ps worst | runs 25, 26 | b9c13fc |
 | Mutants | sign-off bars: 85% all, 70% control | partition 30 of 30, 20 of 20; top 27 of 30, 20 of 20 | runs 25, 26 | b9c13fc |
+| Mutants, new bench | same bars | top 30 of 30, 20 of 20; ECO 29 of 30, 20 of 20 | runs 36, 37 | bb8a0ad |
+| Release 1.1 ECO: setup SS, hold FF | >= 0 | top +35.3 ps, +4.2 ps; flat func +23.5 ps SS, +3.5 ps FF | runs 34, 37 | 6992f38, bb8a0ad |
+| Release 1.1 ECO: cells and nets | goals 360 added, 280 removed, 0 moved, 700 nets | 336 added, 243 removed, 0 moved, 881 nets (missed) | runs 34, 37 | 6992f38, bb8a0ad |
+| Release 1.1 ECO: clock figures | as above | spread 2.3 / 1.4 ps, insertion 460.9 / 269.3 ps, skew 61.6 / 35.5 ps (SS / FF), hold buffers 6.4% | run 34 | 6992f38 |
+| Release 1.1 power, TT, workload | estimate | 117.65 mW top (estimate) | run 34 | 6992f38 |
 | Coverage | sign-off bar: 90% lines and branches | partition 100%, 100%; top 100%, 99.71% | runs 25, 26 | b9c13fc |
 
 ## Errata of release 1.0
