@@ -245,5 +245,13 @@ worst path stays in the partition.
   edges in function mode, on which the slot gate test rests, nor what the
   status registers read during a long core reset.
 * The gate-level runs of the new bench phases (gatesim in runs 35 to 37)
-  are zero-delay, as for 1.0. The hand-off of release 1.1 was not built in
-  this session.
+  are zero-delay, as for 1.0.
+
+7 Hand-off
+==========
+
+``make handoff RUN=37 RELEASE=1.1`` built ``build/handoff_1.1`` from the ECO
+top and the partition of 1.0 in the working build folder of runs 35 to 37:
+39 files with a manifest naming commit ee494c8 and run 37, every checksum
+matching. The standalone SDC files of both levels passed their checks
+against the flat timing (top) and the partition's own SDC.
