@@ -49,7 +49,10 @@ eco-synth: $(ECO_DIR)/1_synth.v
 # ----------------------------------------------------------------------------
 
 # The RTL ties the spine's scan outputs, which scan stitching drives, so
-# they are no endpoint of the ECO.
+# they are no endpoint of the ECO. The release's configuration word
+# multiplexer finds the word to send from the dirty bits; the patch keeps
+# the one-hot word that it sends as u_cfg_tx.pick, and the multiplexer reads
+# it in the dirty bits' place, so that only the choice of word is new logic.
 KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT, \
                 $(wildcard $(KIT_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -60,7 +63,8 @@ $(ECO_DIR)/plan.stamp: FORCE
 
 $(ECO_DIR)/eco_plan.tcl: $(TOP_DIR)/6_final.odb $(ECO_DIR)/1_synth.v $(PORT_DIR)/$(PORT)_slow.lib $(ECO_DIR)/plan.stamp
 	python3 flow/eco_cones.py $(TOP_DIR)/6_final.v $(ECO_DIR)/1_synth.v $@.tmp $(ECO_DIR)/eco_plan.txt \
-	    --ignore='port:scan_out*' $(ECO_LIBS) $(PORT_DIR)/$(PORT)_slow.lib
+	    --ignore='port:scan_out*' --feed='u_cfg_tx.dirty[*]_reg=u_cfg_tx.pick[*]' \
+	    $(ECO_LIBS) $(PORT_DIR)/$(PORT)_slow.lib
 	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------

@@ -1,7 +1,7 @@
 diff -u a/rtl/lpm_cfg_tx.v b/rtl/lpm_cfg_tx.v
 --- a/rtl/lpm_cfg_tx.v
 +++ b/rtl/lpm_cfg_tx.v
-@@ -24,18 +24,37 @@
+@@ -24,20 +24,44 @@
      // ------------------------------------------------------------------------
  
      reg  [12:0] dirty;
@@ -39,10 +39,18 @@ diff -u a/rtl/lpm_cfg_tx.v b/rtl/lpm_cfg_tx.v
  
 +    assign select = (|after_last) ? first_after : first_any;
 +
++    // The word sent, one-hot, and none while no word is dirty. The net is
++    // kept through synthesis, so that the release 1.0 word multiplexer,
++    // which finds the word from the dirty bits, can read it in their place.
++    (* keep *)
++    wire [12:0] pick    = (|dirty) ? (13'd1 << select) : 13'd0;
      wire        send    = ready & (|dirty);
-     wire [12:0] cleared = send ? (13'd1 << select) : 13'd0;
+-    wire [12:0] cleared = send ? (13'd1 << select) : 13'd0;
++    wire [12:0] cleared = ready ? pick : 13'd0;
  
-@@ -47,6 +66,14 @@
+     // A write during a transfer sets the bit again, so the last value is sent.
+     always @(posedge clk) begin
+@@ -47,6 +71,14 @@
              dirty <= write | {13{resync}} | (dirty & ~cleared);
      end
  

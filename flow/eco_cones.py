@@ -3,7 +3,8 @@
 # Changed logic cones between a routed netlist and a patch
 # ============================================================================
 #
-# usage: eco_cones.py OLD.v NEW.v PLAN.tcl REPORT.txt [--ignore=PATTERN]... LIB...
+# usage: eco_cones.py OLD.v NEW.v PLAN.tcl REPORT.txt [--ignore=PATTERN]...
+#                     [--feed=REGISTERS=NETS]... LIB...
 #
 # OLD.v is the routed netlist of the database, NEW.v the synthesized patch.
 # Every net of both is simulated over the same random values of the shared
@@ -12,6 +13,15 @@
 # has changed. The cone of each changed endpoint is taken from NEW.v back to
 # the first nets whose values an OLD.v net already has. Matching values are
 # a test, not a proof, so the sign-off equivalence check judges the result.
+#
+# --feed names registers of the database and nets that the patch keeps, one
+# for each register, with '*' standing for the same index in both
+# ('u_x.dirty[*]_reg=u_x.pick[*]'). A changed endpoint whose database cone,
+# with those registers' reads taken from the nets instead, gives the patch's
+# value is kept in place: only the reads inside its cone are moved to the
+# nets. The rest are copied from the patch as above. Before the plan is
+# written, the database with the plan applied is simulated against the patch
+# at every endpoint.
 
 import fnmatch
 import gzip
@@ -229,7 +239,8 @@ def leaf_value(key):
     return value
 
 
-def simulate(netlist, functions):
+def simulate(netlist, functions, leaf=None):
+    """Lazy values of the nets; leaf(net, key) may give a leaf another value"""
     values = {}
 
     def value(net):
@@ -242,7 +253,7 @@ def simulate(netlist, functions):
                 continue
             key = netlist.leaf_key(top)
             if key is not None:
-                values[top] = leaf_value(key)
+                values[top] = leaf(top, key) if leaf else leaf_value(key)
                 stack.pop()
                 continue
             name, pin, position = netlist.driver[top]
@@ -306,6 +317,116 @@ def registers(netlist):
             if netlist.cells[master]["sequential"] and master.startswith(("DFF", "SDF"))}
 
 
+# ----------------------------------------------------------------------------
+# Database cones fed from nets of the patch
+# ----------------------------------------------------------------------------
+
+def feed_leaves(old, new, new_value, feeds):
+    """Old register output nets, each with the value that the patch's net
+    gives it (inverted for QN), and the patch's net"""
+    leaves = {}
+    old_registers = sorted(registers(old))
+    for feed in feeds:
+        register_pattern, net_pattern = feed.split("=", 1)
+        expression = re.compile("^" + re.escape(register_pattern).replace(r"\*", "(.+?)") + "$")
+        found = 0
+        for name in old_registers:
+            match = expression.match(name)
+            if not match:
+                continue
+            net = new.resolve(net_pattern.replace("*", match.group(1)))
+            if net not in new.driver:
+                raise SystemExit(f"eco_cones: --feed {feed}: the patch has no net {net} for {name}")
+            master, pins = old.instances[name]
+            for pin in ("Q", "QN"):
+                if pins.get(pin):
+                    leaf = old.resolve(pins[pin][0])
+                    value = new_value(net) if pin == "Q" else new_value(net) ^ MASK
+                    leaves[leaf] = (value, net, pin == "QN")
+            found += 1
+        if found == 0:
+            raise SystemExit(f"eco_cones: --feed {feed} matches no register of the database")
+    return leaves
+
+
+def fed_simulation(old, functions, leaves):
+    """Values of the database's nets with the fed registers read as the
+    patch's nets"""
+    def leaf(net, key):
+        return leaves[net][0] if net in leaves else leaf_value(key)
+
+    def inputs_of(net):
+        name, pin, _ = old.driver[net]
+        master, pins = old.instances[name]
+        return master, pin, [(p, old.resolve(bits[0])) for p, bits in pins.items()
+                             if old.cells[master]["pins"][p]["direction"] != "output"]
+
+    return simulate(old, functions, leaf), inputs_of
+
+
+def combinational_cone(old, nets):
+    cone = set()
+    stack = [old.resolve(net) for net in nets]
+    while stack:
+        net = stack.pop()
+        if net in cone or old.leaf_key(net) is not None:
+            continue
+        cone.add(net)
+        name, _, _ = old.driver[net]
+        master, pins = old.instances[name]
+        for pin, bits in pins.items():
+            if old.cells[master]["pins"][pin]["direction"] != "output":
+                stack.append(old.resolve(bits[0]))
+    return cone
+
+
+# ----------------------------------------------------------------------------
+# The database with the plan applied
+# ----------------------------------------------------------------------------
+
+class Applied(Netlist):
+    """OLD.v with the plan's cells, connections and sweep applied"""
+
+    def __init__(self, old, cells, new_cells, pin_refs, flop_refs, endpoint_refs, dead):
+        self.cells = cells
+        self.rename = {}
+        self.alias = dict(old.alias)
+        self.ports = dict(old.ports)
+        self.instances = {name: (master, {pin: list(bits) for pin, bits in pins.items()})
+                          for name, (master, pins) in old.instances.items() if name not in dead}
+
+        def net_of(ref):
+            return ref[1] if ref[0] == "new" else ref[1]
+
+        for name, master in new_cells:
+            self.instances[name] = (master, {})
+        for cell, pin, ref in pin_refs:
+            self.instances[cell][1][pin] = [net_of(ref)]
+        for name, master, d_ref, clock_ref, output in flop_refs:
+            self.instances[name] = (master, {"D": [net_of(d_ref)], "CLK": [net_of(clock_ref)], "QN": [output]})
+        for key, ref in endpoint_refs:
+            if key.startswith("port:"):
+                port = old.resolve(key[5:])
+                buffer, _, _ = old.driver[port]
+                self.instances[buffer][1]["A"] = [net_of(ref)]
+            else:
+                name, pin, _ = key.split(":")
+                self.instances[name][1][pin] = [net_of(ref)]
+        self.driver = {}
+        self.loads = {}
+        for name, (master, pins) in self.instances.items():
+            for pin, bits in pins.items():
+                info = cells[master]["pins"][pin]
+                for position, bit in enumerate(bits):
+                    bit = self.resolve(bit)
+                    if info["direction"] == "output":
+                        if bit in self.driver:
+                            raise SystemExit(f"eco_cones: the plan drives {bit} twice")
+                        self.driver[bit] = (name, pin, position)
+                    else:
+                        self.loads.setdefault(bit, []).append((name, pin, position))
+
+
 def main():
     old_path, new_path, plan_path, report_path = sys.argv[1:5]
     ignored = [arg[len("--ignore="):] for arg in sys.argv[5:] if arg.startswith("--ignore=")]
@@ -362,19 +483,71 @@ def main():
     if missing:
         raise SystemExit(f"eco_cones: endpoints of the database missing in the patch: {missing[:5]}")
 
-    # Old nets by value, to stop each cone at logic the database has
+    # Endpoints kept in place: their database cone, with the fed registers
+    # read as the patch's nets, already gives the patch's value
+    feeds = [arg[len("--feed="):] for arg in sys.argv[5:] if arg.startswith("--feed=")]
+    realized = []
+    rewired = []
+    fed_cone = set()
+    altered = set()
+    if feeds:
+        leaves = feed_leaves(old, new, new_value, feeds)
+        fed_value, inputs_of = fed_simulation(old, functions, leaves)
+        realized = [key for key in changed if fed_value(old_ends[key]) == new_value(new_ends[key])]
+        fed_cone = combinational_cone(old, [old_ends[key] for key in realized])
+        altered = {net for net in fed_cone if fed_value(net) != old_value(net)}
+        # A cell reads the patch's net where its value changes, or where it
+        # reads a changed net; the others give the database's value either way
+        for net in sorted(fed_cone):
+            _, _, inputs = inputs_of(net)
+            if net in altered or any(bit in altered for _, bit in inputs):
+                for pin, bit in inputs:
+                    if bit in leaves:
+                        rewired.append((old.driver[net][0], pin, bit))
+
+    copied = [key for key in changed if key not in realized]
+
+    # Nets that come to depend on the patch's nets are no match for the
+    # cells that compute those nets, since that would close a loop; the
+    # other copies may read them
+    rewired_cells = {name for name, _, _ in rewired}
+    dependent = set()
+    changed_deps = True
+    while changed_deps:
+        changed_deps = False
+        for net in fed_cone:
+            if net in dependent:
+                continue
+            name = old.driver[net][0]
+            if name in rewired_cells or any(bit in dependent for _, bit in inputs_of(net)[2]):
+                dependent.add(net)
+                changed_deps = True
+
+    # Old nets by the value that they carry once the plan is applied, to stop
+    # each cone at logic the database has
+    independent_by_value = {}
     by_value = {}
     for net in sorted(set(old.driver) | {p for p, d in old.ports.items() if d == "input"}):
-        by_value.setdefault(old_value(net), []).append(net)
+        if net in fed_cone:
+            by_value.setdefault(fed_value(net), []).append(net)
+        else:
+            by_value.setdefault(old_value(net), []).append(net)
+        if net not in dependent:
+            independent_by_value.setdefault(old_value(net), []).append(net)
+    matches = independent_by_value
 
     cone = []
     cone_names = {}
     new_nets = {}
     pin_refs = []
+    inverters = []
+
+    def new_cell_name():
+        return f"eco1_cell_{len(cone) + len(inverters)}"
 
     def reference(net):
         net = new.resolve(net)
-        found = by_value.get(new_value(net))
+        found = matches.get(new_value(net))
         if found:
             return ["old"] + found
         if net in new_nets:
@@ -390,7 +563,7 @@ def main():
         if new.cells[master]["sequential"] or new.cells[master]["pins"][pin]["function"] is None:
             raise SystemExit(f"eco_cones: {net} is driven by {name} ({master}), which the database lacks")
         if name not in cone_names:
-            cone_names[name] = f"eco1_cell_{len(cone)}"
+            cone_names[name] = new_cell_name()
             cone.append(name)
             for other_pin, bits in pins.items():
                 if new.cells[master]["pins"][other_pin]["direction"] == "output":
@@ -402,7 +575,36 @@ def main():
                 pin_refs.append((cone_names[name], other_pin, reference(bits[0])))
         return ["new", new_nets[net]]
 
-    endpoint_refs = [(key, reference(new_ends[key])) for key in changed]
+    # A read of a fed register's QN takes a net of the patch with the
+    # inverted value, or an inverter on the patch's net
+    new_by_value = {}
+    if rewired:
+        for net in sorted(new.driver):
+            new_by_value.setdefault(new_value(net), net)
+    fed_refs = {}
+    endpoint_refs = []
+    for name, pin, leaf in rewired:
+        if leaf not in fed_refs:
+            value, net, inverted = leaves[leaf]
+            if value in new_by_value:
+                fed_refs[leaf] = reference(new_by_value[value])
+            elif value in independent_by_value:
+                fed_refs[leaf] = ["old"] + independent_by_value[value]
+            else:
+                source = reference(net)
+                cell = new_cell_name()
+                output = f"eco1_net_{len(new_nets)}"
+                new_nets[f"{net} inverted"] = output
+                inverters.append((cell, "INVx1_ASAP7_75t_R", f"{net} inverted"))
+                pin_refs.append((cell, "A", source))
+                pin_refs.append((cell, "Y", ["new", output]))
+                fed_refs[leaf] = ["new", output]
+        endpoint_refs.append((f"{name}:{pin}:0", fed_refs[leaf]))
+
+    # Every cell that the feeds need is made; the other cones may read the
+    # nets that the feeds change
+    matches = by_value
+    endpoint_refs = [(key, reference(new_ends[key])) for key in copied] + endpoint_refs
     flop_refs = []
     for name in new_only:
         master, pins = new.instances[name]
@@ -423,7 +625,7 @@ def main():
         if ref[0] == "old":
             read_nets.update(ref[1:])
     moved = {}
-    for key in changed:
+    for key, _ in endpoint_refs:
         if key.startswith("port:"):
             net = old.resolve(key[5:])
             name, _, _ = old.driver[net]
@@ -453,6 +655,38 @@ def main():
             if old.cells[master]["pins"][pin]["direction"] != "output":
                 swept.extend(old.resolve(bit) for bit in bits)
 
+    # A net whose value the feed changes may feed only its own cone, the
+    # moved pins and swept cells
+    cone_cells = {old.driver[net][0] for net in fed_cone}
+    for net in sorted(altered):
+        for load, pin, _ in old.loads.get(net, []):
+            if load in cone_cells or load in dead or (load, pin) in moved \
+                    or f"{load}:{pin}:0" in realized:
+                continue
+            raise SystemExit(f"eco_cones: {net}, changed by the feed, also drives {load}/{pin} outside "
+                             f"the kept cones, which would need a copy")
+
+    # The database with the plan applied, simulated against the patch at
+    # every endpoint
+    applied = Applied(old, cells, [(cone_names[name], new.instances[name][0]) for name in cone]
+                      + [(cell, master) for cell, master, _ in inverters],
+                      pin_refs, flop_refs, endpoint_refs, dead)
+    applied_value = simulate(applied, functions)
+    applied_ends = endpoints(applied)
+    compared = 0
+    differ = []
+    for key in sorted(new_ends):
+        if any(fnmatch.fnmatchcase(key, p) for p in ignored):
+            continue
+        if key not in applied_ends:
+            raise SystemExit(f"eco_cones: endpoint {key} of the patch is missing once the plan is applied")
+        compared += 1
+        if applied_value(applied_ends[key]) != new_value(new_ends[key]):
+            differ.append(key)
+    if differ:
+        raise SystemExit(f"eco_cones: with the plan applied, {len(differ)} endpoints differ from the patch: "
+                         f"{differ[:5]}")
+
     # Plan
     with open(plan_path, "w") as handle:
         handle.write("# Generated by flow/eco_cones.py from\n")
@@ -461,6 +695,8 @@ def main():
         handle.write("set eco_cells {\n")
         for name in cone:
             handle.write(f"    {{{cone_names[name]} {new.instances[name][0]} {{{name}}}}}\n")
+        for cell, master, source in inverters:
+            handle.write(f"    {{{cell} {master} {{{source}}}}}\n")
         handle.write("}\nset eco_pins {\n")
         for cell, pin, ref in pin_refs:
             handle.write(f"    {{{cell} {pin} {{{' '.join(ref)}}}}}\n")
@@ -484,8 +720,16 @@ def main():
             handle.write(f"  {name}\n")
         handle.write(f"changed endpoints: {len(changed)}\n")
         for key in changed:
-            handle.write(f"  {key}\n")
+            handle.write(f"  {key}{'  (kept, fed)' if key in realized else ''}\n")
+        handle.write(f"endpoints kept in place, their cones fed from the patch: {len(realized)}\n")
+        for feed in feeds:
+            handle.write(f"  feed {feed}\n")
+        handle.write(f"database cells whose value the feed changes: {len(altered)}\n")
+        handle.write(f"reads moved to the patch's nets: {len(rewired)}\n")
+        handle.write(f"inverters added for QN reads: {len(inverters)}\n")
         handle.write(f"database cells left without a load: {len(dead)}\n")
+        handle.write(f"plan applied to the database: {compared} endpoints equal to the patch's "
+                     f"at {WIDTH} values\n")
         handle.write(f"cone cells: {len(cone)}\n")
         counts = {}
         for name in cone:

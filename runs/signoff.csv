@@ -33,16 +33,16 @@ lpm_top,wire_length_um,160987
 lpm_top-eco1,bench_egress_gbps,127.89
 lpm_top-eco1,bench_l1_exit_cycles,2
 lpm_top-eco1,bench_upstream_exit_cycles,3
-lpm_top-eco1,cell_area_um2,2132.92
+lpm_top-eco1,cell_area_um2,2138.81
 lpm_top-eco1,core_area_um2,54722
 lpm_top-eco1,die_area_um2,55420.2
 lpm_top-eco1,excepted_endpoints,256
 lpm_top-eco1,exceptions,22
-lpm_top-eco1,hold_slack_ns,0.004151
+lpm_top-eco1,hold_slack_ns,0.004263
 lpm_top-eco1,max_delays_ns,1
 lpm_top-eco1,period_ns,1
 lpm_top-eco1,power_mw,117.651
-lpm_top-eco1,setup_slack_ns,0.035323
-lpm_top-eco1,synth_cells,10395
+lpm_top-eco1,setup_slack_ns,0.0358
+lpm_top-eco1,synth_cells,10375
 lpm_top-eco1,timed_endpoints,14185
-lpm_top-eco1,wire_length_um,162078
+lpm_top-eco1,wire_length_um,161996
