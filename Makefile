@@ -103,6 +103,7 @@ port-abstract: $(PORT_DIR)/lpm_port_early.lef
 # ----------------------------------------------------------------------------
 
 KLAYOUT     ?= klayout
+CONVERT     ?= convert
 PORT_VIEWS  := $(foreach view,slow typical fast,$(PORT_DIR)/$(PORT)_$(view).lib)
 
 $(PORT_DIR)/cts.stamp: FORCE

@@ -108,3 +108,12 @@ eco-plan: $(ECO_DIR)/eco_plan.tcl
 eco-route: $(ECO_DIR)/6_route.odb
 eco-final: $(ECO_DIR)/6_final.odb
 eco-gds: $(ECO_DIR)/6_final.gds $(ECO_DIR)/pins.txt
+
+# Picture of the cells that the ECO added and removed, for the run records
+$(ECO_DIR)/eco_changes.png: $(ECO_DIR)/6_final.odb flow/eco_picture.py
+	python3 flow/eco_picture.py $(TOP_DIR)/6_final.def $(ECO_DIR)/6_final.def $(ECO_DIR)/eco_changes.svg \
+	    $(PORT_DIR)/$(PORT).lef
+	$(CONVERT) $(ECO_DIR)/eco_changes.svg -colors 64 $@
+
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/eco_changes.png
