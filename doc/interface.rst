@@ -83,8 +83,8 @@ Outputs                                             Change at      First sampled
 
 No beat is taken on ``sw<n>_`` from E0 until ``sw<n>_credit_init`` has
 fallen. Ready falls through the reset synchronizer and the spine's reset
-tree, at most 468 ps after ``core_rst_n`` at SS (262 ps at FF, run 31
-timed with the flip-flops' clear arcs), so
+tree, at most 468 ps after ``core_rst_n`` at SS (270 ps at FF; runs 31
+and 38, timed with the flip-flops' clear arcs), so
 ``core_rst_n`` must fall at least 0.5 ns before E0 for ready to be low at
 E0. A fall closer to E0 can leave ready high at E0, and the beat handed over
 there is then discarded as in release 1.0. The data-link layer can still take a beat at E1, which the port

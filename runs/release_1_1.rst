@@ -35,10 +35,46 @@ five densities of ones. An endpoint whose value differs has changed, and its
 cone is taken from the patch back to the first nets whose values an old net
 already has. Four registers of the patch (``u_spine<n>.ready_out_reg``) are
 paired by their next state with the release's ``sw<n>_tlp_ready_reg``,
-because synthesis names a register after the net it drives. The plan against
-the release netlist copies 323 cells and 4 new registers into 37 changed
-endpoints (20 configuration data flops, 13 dirty flops and the four ready
-outputs) and leaves 242 cells of the database without a load.
+because synthesis names a register after the net it drives. There are 37
+changed endpoints: 20 configuration data flops, 13 dirty flops and the four
+ready outputs.
+
+The first plan (runs 29 to 37) copied the whole cone of every changed
+endpoint: 323 cells and 4 new registers, leaving 242 cells of the database
+without a load. Most of those cells are the word multiplexer, whose select
+comes from the new choice of word, so its copy replaces a multiplexer that
+the database already has. The second plan (run 38 on) keeps the release's
+multiplexer. The patch keeps the one-hot word that it sends as a net,
+``u_cfg_tx.pick`` (none while no word is dirty), and ``--feed`` tells
+``flow/eco_cones.py`` that the database's dirty registers may be read as
+that net. An endpoint whose database cone, with those reads taken from
+``pick``, gives the patch's value at every one of the 81,920 values is kept
+in place, and only the reads inside its cone move. This holds for the 20
+configuration data flops: the release's multiplexer finds the word from the
+dirty bits, and a one-hot vector at the sent word makes it find that word.
+The 13 dirty flops, which need the dirty bits themselves, and the four
+ready outputs are copied from the patch as before. A net that the feed
+changes may not drive logic outside the kept cones (none does here), and
+before the plan is written, the database with the plan applied is
+simulated against the patch at every endpoint (7,082 equal).
+
+=================================== ============== ===============
+Plan                                First (29-37)  Second (38 on)
+=================================== ============== ===============
+Endpoints kept in place, fed        0              20
+Reads moved to ``pick``             0              39
+Cells copied from the patch         323            173
+Inverters for the QN reads          0              4
+New registers                       4              4
+Database cells left without a load  242            32
+=================================== ============== ===============
+
+The plan check was seen to fail on two broken plans, made with edited
+copies of the script that were not kept: with the guard that keeps the
+patch's own cones off nets that come to depend on ``pick`` removed, the
+applied database had a combinational loop, and with the inverters for the
+QN reads left out, 34 endpoints differed from the patch. With no ``--feed``
+the script writes the first plan again, line for line.
 
 ``flow/eco_top.tcl`` applies the plan to ``build/lpm_top/6_final.odb``. It
 removes the fill, creates the cells, places each new cell by the endpoints
@@ -100,25 +136,31 @@ configuration's figures to ``runs/signoff.csv``.
 3 ECO targets
 =============
 
-The goals were sized from the plan of the synthesized patch before the
-first ECO run. The nets bound was taken as about 1.2 times the nets that
-the plan connects, and it did not allow for nets that the router changes
-around the new cells.
+The goals were sized from the first plan of the synthesized patch before
+the first ECO run, and are kept unchanged for the second. The nets bound
+was taken as about 1.2 times the nets that the first plan connects, and it
+did not allow for the nets that the dead cells take with them.
 
-================= ========== ========== ========== ================================
-Figure            Goal       Run 30     Run 31     Note
-================= ========== ========== ========== ================================
-cells_added       <= 360     329        336        323 copied, 4 registers, buffers
-cells_removed     <= 280     224        243        242 predicted by the plan
-cells_moved       0          0          0
-cells_resized     none       5          5          start cells resized by repair
-nets_rerouted     <= 700     857        881        missed, listed in signoff/pending
-================= ========== ========== ========== ================================
+================= ========== ========== ========== ========== ================================
+Figure            Goal       Run 30     Run 31     Run 38     Note on run 38
+================= ========== ========== ========== ========== ================================
+cells_added       <= 360     329        336        190        173 copied, 4 inverters,
+                                                              4 registers, 9 buffers
+cells_removed     <= 280     224        243        32         32 predicted by the plan
+cells_moved       0          0          0          0
+cells_resized     none       5          5          5          start cells resized by repair
+nets_rerouted     <= 700     857        881        329        met; runs 30 and 31 missed it
+================= ========== ========== ========== ========== ================================
 
 The ECO stage itself rerouted 588 nets in run 31, those whose connections
-changed. The router's first pass left 981 violations, which four more
-passes cleared, and the other 293 nets' wires changed in that routing. The
-goal is kept and the miss stands in ``signoff/pending``.
+changed. A comparison of the start and final DEFs that the frozen check
+writes shows what the 881 are: 336 new nets, 243 nets removed with the dead
+cells, 252 nets whose connections changed and 53 whose connections stayed
+but whose wires the router changed around the new cells. An earlier reading
+of run 31, that the router had changed 293 nets around the new cells,
+counted the removed nets among them. The figure is thus set by the size of
+the copied cones, which the second plan cuts (section 5); the goals stay as
+they were set before run 29.
 
 4 Bench
 =======
@@ -183,8 +225,69 @@ within the 2 us bound, so no test at the pins can see it without a tighter
 bound than the specification gives. Coverage of the patched RTL is 100% of
 lines and 99.72% of branches.
 
-5 Release run
+5 Run 38: the release's multiplexer fed from the patch
+======================================================
+
+Run 38 is ``make eco-gds THREADS=8`` at commit 1fd35fe in the working build
+folder, on the release top database of runs 35 and 36, then
+``signoff run signoff/lpm_top-eco1.toml``. The ECO stage took 4 minutes:
+181 cells and registers from the plan, 9 repair buffers, 32 dead cells
+removed, 280 nets rerouted by the stage, and the router's passes went from
+588 violations to 51, 30 and 0. Setup repair reached the same two new ready
+paths as in run 31 (-27.5 ps to +23.7 ps on placement estimates, by 3
+threshold-voltage swaps).
+
+The first sign-off run, with ``--record``, passed every check but goals,
+and goals failed only because the row in ``signoff/pending`` now had
+nothing under it. With the row removed, the second run gave
+``SIGNOFF PASS lpm_top-eco1: 32 passed``, with equivalence (2,686 of 2,686
+registers), RTL, gate-level simulation, frozen, crossings, slack, DRC,
+LVS, levels, mutants (29 of 30, 20 of 20), coverage (100% lines, 99.72%
+branches) and record (18 of 18 figures) among them.
+
+.. code-block:: text
+
+   worst paths of run 38 at sign-off (func)
+   setup         SS  +64.9 ps  dl2_tlp_ready to u_port2/dl_tlp_ready
+   output setup  SS  +35.8 ps  u_core_reset.second_stage_reg/QN to sw2_tlp_ready
+   hold          FF   +4.3 ps  scan_in[33] to u_cfg_rx.u_receiver.u_req_sync.first_stage_reg/SI
+   output hold   FF  +45.4 ps  ahb_hrdata[27]_reg/QN to ahb_hrdata[27]
+
+The configuration words now go through the new choice of word and then the
+release's multiplexer. In an STA session on run 38's sign-off database
+with its SS parasitics, the worst such path, ``u_cfg_tx.dirty[10]_reg`` to
+``config_data[6]_reg``, arrives at 949.6 ps against the 4 ns fabric clock
+(+3,139.2 ps): eight new cells, ending in the inverter ``eco1_cell_110``,
+then ten cells of the release's multiplexer.
+
+The project's own checks on run 38's database all passed: four-state check
+of the patched RTL, scan shift through 35 chains (23,654 flops, the four
+new registers on chain 34, 629 flops against 625 in 1.0, after
+``u_cfg_tx.dirty[9]_reg``), flat timing
+(func +23.5 ps SS setup and +3.5 ps FF hold, both in the partition as in
+1.0; func FF setup +199.5 ps on the new ready path), SLVT share 12.91%
+assembled, floorplan, and clock figures:
+
+.. code-block:: text
+
+   clock figures, flat       SS        FF
+   tap_spread_ps             2.3       1.4
+   insertion_ps              460.9     269.3
+   skew_ps                   61.6      35.5
+   hold_area_top_pct         6.3       6.3
+   hold_area_port_pct        4.9       4.9
+
+.. image:: pictures/lpm_top_eco1_changes.png
+
+The picture (``make eco-picture``) shows the cells that the ECO added in red
+and those it removed in blue. The configuration sender's new logic sits at
+the spine's north-east corner, where the release placed the sender; the
+four ready gates and the repair buffers lie near the port edges.
+
+6 Release run
 =============
+
+Runs 32 to 37 below were made with the first plan.
 
 Runs 32 to 34 are one ``make signoff THREADS=8`` from a fresh clone of
 6992f38 with no build folder. It built both levels of 1.0, then the ECO,
@@ -229,25 +332,32 @@ The worst flat setup path at FF is now the new ready path
 (``u_core_reset.second_stage_reg`` to ``sw2_tlp_ready``). At SS the flat
 worst path stays in the partition.
 
-6 Open
+7 Open
 ======
 
-* ``lpm_top-eco1:goals:nets_rerouted``, 881 against 700 (section 3).
 * ECO mutant survivor ``lpm_stat_rx.v:39`` (section 4).
 * ``core_rst_n`` must fall 0.5 ns before an edge for ready to be low at it.
   The pin-to-pin path through the synchronizer's clear arc is not
-  constrained, and its 468 ps at SS comes from a timing run with the clear
-  arcs enabled on run 31's database.
+  constrained. Its 468 ps at SS comes from a timing run with the clear
+  arcs enabled on run 31's database; the same run on run 38's sign-off
+  database and parasitics gave 467.3 ps at SS and 269.7 ps at FF
+  (``sw2_tlp_ready``).
 * The bench's egress-idle check ignores a credit grant that has just
   arrived, so a grant of 64 posted credits at once to a stalled port raised
   a false error on 1.0. The new phase grants 8 at a time.
 * The specification does not state that ``scan_en`` acts only at clock
   edges in function mode, on which the slot gate test rests, nor what the
   status registers read during a long core reset.
-* The gate-level runs of the new bench phases (gatesim in runs 35 to 37)
+* The gate-level runs of the new bench phases (gatesim in runs 35 to 38)
   are zero-delay, as for 1.0.
+* The feed needs a net that the patch keeps through synthesis
+  (``(* keep *)`` on ``u_cfg_tx.pick``) and the mapping of registers to it,
+  named in ``eco/eco.mk``; ``flow/eco_cones.py`` finds no such cut by
+  itself. The plan rests on simulation at 81,920 values; the proof is the
+  sign-off equivalence check, which proved all 2,686 registers' next states
+  and 642 outputs of run 38 equal to the synthesized patch.
 
-7 Hand-off
+8 Hand-off
 ==========
 
 ``make handoff RUN=37 RELEASE=1.1`` built ``build/handoff_1.1`` from the ECO

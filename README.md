@@ -13,19 +13,18 @@ register file.
 Release 1.1 is the release 1.0 design with errata F1 and F2 fixed by a
 functional ECO on the routed top of release 1.0 (`runs/release_1_1.rst`).
 The RTL of 1.0 stays as released. The RTL and bench changes are patches in
-`eco/`, which make applies to a copy, and `flow/eco_top.tcl` copies the
-changed cones into the release's top database: 336 cells added, 243
-removed, none moved, 4 registers joined to the fabric clock tree and scan
-chain, and 588 nets rerouted by the stage. The partition and its views are
-those of 1.0. One `make signoff THREADS=8` from a fresh clone of 6992f38 with an empty
-build folder (runs 32 to 34, 2 h 53 min) built and signed off 1.0 again
-(SIGNOFF PASS at both levels), then made the ECO and ran its checks: every
-own check passed and `lpm_top-eco1` gave SIGNOFF OPEN with 30 checks passed
-and only its nets goal open. With the bench of bb8a0ad, which adds the
-ECO's directed tests and three tests for the mutants that survived 1.0, a
-`make signoff` on the same databases (runs 35 to 37, every layout file
-byte-identical) gave SIGNOFF PASS for both 1.0 levels and SIGNOFF OPEN for
-the ECO with 31 checks passed.
+`eco/`, which make applies to a copy. `flow/eco_cones.py` plans the ECO
+against the release's top netlist: the release's configuration word
+multiplexer stays and reads the patch's one-hot word in place of the dirty
+bits, and the rest of the changed logic is copied from the synthesized
+patch. `flow/eco_top.tcl` applies the plan to the release's top database:
+190 cells added, 32 removed, none moved, 4 registers joined to the fabric
+clock tree and scan chain, and 329 nets rerouted, within every goal set
+before the first ECO run. The partition and its views are those of 1.0.
+In the working build (run 38, commit 1fd35fe) `lpm_top-eco1` gave SIGNOFF
+PASS with 32 checks passed, and every own check of the ECO passed.
+The clean-checkout runs 32 to 37 in the record were made with the first
+plan, which copied the multiplexer and missed the nets goal.
 
 Release 1.0 is commit b9c13fc, signed off in runs 25 and 26
 (`runs/release.rst`) and built again unchanged by every `make signoff`
@@ -35,14 +34,14 @@ view, so those figures are estimates. The partition outline is frozen at
 126.576 x 82.080 um and the die at 323.244 x 171.450 um, both goals of the
 locked limits.
 
-Open or estimated at release 1.1: the ECO's goal on rerouted nets is
-missed (881 nets against 700, `signoff/pending`), so `lpm_top-eco1` is
-SIGNOFF OPEN rather than PASS; hold at FF is thin (+3.1 ps in the
-partition, +4.2 ps at the top); one ECO mutant survives (29 of 30, bar 26);
+Open or estimated at release 1.1: hold at FF is thin (+3.1 ps in the
+partition, +4.3 ps at the top); one ECO mutant survives (29 of 30, bar 26);
 power, IR drop and paths through the SRAMs are estimates; gate-level
 simulation with delays was not run.
 
 ![Routed top of release 1.1: four partitions around the spine](runs/pictures/lpm_top_eco1_routed.png)
+
+![Cells that the release 1.1 ECO added (red) and removed (blue)](runs/pictures/lpm_top_eco1_changes.png)
 
 ## Targets and results
 
@@ -73,11 +72,11 @@ Figures that rest on the SRAMs' typical-only view are estimates.
 | Power, TT, workload | estimate | 117.6 mW top, 26.98 mW a partition (estimates) | runs 25, 26 | b9c13fc |
 | Slew at SS | <= 320 ps | partition 298.9 ps worst, top 285.3 ps worst | runs 25, 26 | b9c13fc |
 | Mutants | sign-off bars: 85% all, 70% control | partition 30 of 30, 20 of 20; top 27 of 30, 20 of 20 | runs 25, 26 | b9c13fc |
-| Mutants, new bench | same bars | top 30 of 30, 20 of 20; ECO 29 of 30, 20 of 20 | runs 36, 37 | bb8a0ad |
-| Release 1.1 ECO: setup SS, hold FF | >= 0 | top +35.3 ps, +4.2 ps; flat func +23.5 ps SS, +3.5 ps FF | runs 34, 37 | 6992f38, bb8a0ad |
-| Release 1.1 ECO: cells and nets | goals 360 added, 280 removed, 0 moved, 700 nets | 336 added, 243 removed, 0 moved, 881 nets (missed) | runs 34, 37 | 6992f38, bb8a0ad |
-| Release 1.1 ECO: clock figures | as above | spread 2.3 / 1.4 ps, insertion 460.9 / 269.3 ps, skew 61.6 / 35.5 ps (SS / FF), hold buffers 6.4% | run 34 | 6992f38 |
-| Release 1.1 power, TT, workload | estimate | 117.65 mW top (estimate) | run 34 | 6992f38 |
+| Mutants, new bench | same bars | top 30 of 30, 20 of 20; ECO 29 of 30, 20 of 20 (again in run 38) | runs 36, 37, 38 | bb8a0ad, 1fd35fe |
+| Release 1.1 ECO: setup SS, hold FF | >= 0 | top +35.8 ps, +4.3 ps; flat func +23.5 ps SS, +3.5 ps FF | run 38 | 1fd35fe |
+| Release 1.1 ECO: cells and nets | goals 360 added, 280 removed, 0 moved, 700 nets | 190 added, 32 removed, 0 moved, 329 nets (first plan, runs 34 and 37: 336, 243, 0, 881, missed) | run 38 | 1fd35fe |
+| Release 1.1 ECO: clock figures | as above | spread 2.3 / 1.4 ps, insertion 460.9 / 269.3 ps, skew 61.6 / 35.5 ps (SS / FF), hold buffers 6.3% top | run 38 | 1fd35fe |
+| Release 1.1 power, TT, workload | estimate | 117.65 mW top (estimate) | run 38 | 1fd35fe |
 | Coverage | sign-off bar: 90% lines and branches | partition 100%, 100%; top 100%, 99.71% | runs 25, 26 | b9c13fc |
 
 ## Errata of release 1.0
@@ -108,6 +107,7 @@ levels and the floorplan and scan check.
 | `make port-place`, `make top-place` | each level through placement |
 | `make port-gds port-views` | the routed partition (with a reroute stage in rounds for nets left in router violations, a threshold-voltage ECO and a slew-buffer ECO with its own reroute), its GDS, LEF and a Liberty model per corner |
 | `make eco-gds` | release 1.1: the patched sources (`eco/*.patch` on a copy in `build/eco1/src`), their synthesis, the cone plan against the release 1.0 top netlist, the ECO on the release 1.0 top database, fill, extraction, GDS and pin order |
+| `make eco-picture` | a picture of the cells that the ECO added and removed (`build/eco1/eco_changes.png`) |
 | `make handoff RUN=N [RELEASE=1.1]` | the chip hand-off views, standalone constraints (checked port by port against the project's), pin orders and flat timing from the final databases, with a manifest; release 1.1 takes the ECO's top |
 | `make top-gds` | the top on the routed partition, with the H-tree, to GDS, netlist and SPEF |
 | `make signoff` | every level from the sources to GDS and both pin orders, release 1.0 and then the 1.1 ECO, then `signoff` on both levels of 1.0 and on the ECO (`signoff/lpm_top-eco1.toml`), and the project's own checks on each (scan shift, flat timing with its worst-path excerpt, SLVT share, floorplan, clock figures, four-state reset) |
@@ -123,7 +123,8 @@ Continuous integration places at four.
 
 The project needs the tools below, all installed on the build machine:
 Yosys (with read_slang), OpenROAD and OpenSTA, Verilator, Icarus Verilog,
-KLayout, rumur (for `make model`), and the sign-off command `signoff`, whose
+KLayout, rumur (for `make model`), ImageMagick's `convert` (for `make
+eco-picture`), and the sign-off command `signoff`, whose
 verdict is the project's sign-off. The ASAP7 kit is taken from the
 OpenROAD-flow-scripts platform folder (`$FLOW_HOME/platforms/asap7`).
 
