@@ -40,6 +40,10 @@ into ``build/handoff/`` from the final databases of both levels. It starts no
 flow stage. ``MANIFEST.tsv`` records the SHA-256 of every file with the
 commit and the run number N. The release hand-off was made from runs 25
 and 26 (``make handoff RUN=26``): 39 files, every standalone SDC file
+passing its check. ``make handoff RUN=N RELEASE=1.1`` takes the release 1.1 ECO top
+in place of the 1.0 top, with the same partition views, and writes
+``build/handoff_1.1/``. The release 1.1 hand-off was made from run 41
+(``make handoff RUN=41 RELEASE=1.1``): 39 files, every standalone SDC file
 passing its check.
 
 =================================== ================================================ =======

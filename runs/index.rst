@@ -53,4 +53,7 @@ No. Level and netlist    Stage      WNS (ps) TNS (ps)   Hold (ps) GR overflow DR
 36  lpm_top, bench       sign-off   +65.2    0          +4.2      0           0       2,122    release_1_1.rst
 37  lpm_top, ECO bench   sign-off   +35.3    0          +4.2                  0       2,133    release_1_1.rst
 38  lpm_top, ECO fed     sign-off   +35.8    0          +4.3                  0       2,139    release_1_1.rst
+39  lpm_port, release    sign-off   +23.5    0          +3.1      0           0       4,405    release_1_1.rst
+40  lpm_top, release     sign-off   +65.2    0          +4.2      0           0       2,122    release_1_1.rst
+41  lpm_top, ECO 1.1     sign-off   +35.8    0          +4.3                  0       2,139    release_1_1.rst
 === ==================== ========== ======== ========== ========= =========== ======= ======== =======================

@@ -287,50 +287,69 @@ four ready gates and the repair buffers lie near the port edges.
 6 Release run
 =============
 
-Runs 32 to 37 below were made with the first plan.
+Runs 39 to 41 are the release 1.1 run: one ``make signoff THREADS=8`` from
+a fresh clone of 1fd35fe with no build folder, from 03:38:20 to 06:31:02
+(2 h 53 min, beside other work on the machine). It built both levels of
+1.0, then the ECO with the second plan, ran ``signoff run`` on each level
+and on the ECO, and the project's own checks on each: ``sign-off: 20
+passed, 0 failed``. The final DEF and netlist of the partition, the 1.0 top
+and the ECO top are byte-identical to those of the working build (runs 35,
+36 and 38), and both flat excerpts equal the committed ones (1.0's
+``runs/flat_paths.txt`` and run 38's).
 
-Runs 32 to 34 are one ``make signoff THREADS=8`` from a fresh clone of
-6992f38 with no build folder. It built both levels of 1.0, then the ECO,
-and ran ``signoff run`` on each level and the project's own checks, from
-22:38:22 to 01:31:10 (2 h 53 min, beside other work on the machine). The
-ECO stage gave the same counts as run 31 (336 added, 243 removed, 588 nets
-rerouted, 0 router violations) and the same frozen table. Runs 35 to 37 are
-a ``make signoff THREADS=8`` of bb8a0ad, which changes only the bench, in
-the working build folder. Its final DEF and netlist of both tops are
-byte-identical to runs 33 and 34.
-
-=================== ==================================== ====================================
-Step                Runs 32 to 34 (6992f38)              Runs 35 to 37 (bb8a0ad)
-=================== ==================================== ====================================
-``lpm_port``        SIGNOFF PASS, 29 passed              SIGNOFF PASS, 30 passed
-``lpm_top``         SIGNOFF PASS, 30 passed              SIGNOFF PASS, 31 passed
-``lpm_top-eco1``    SIGNOFF OPEN, 30 passed, goals open  SIGNOFF OPEN, 31 passed, goals open
-Own checks          19 passed                            19 passed
-=================== ==================================== ====================================
+=================== ============================================
+Step                Runs 39 to 41 (1fd35fe)
+=================== ============================================
+``lpm_port``        SIGNOFF PASS, 29 passed (run 39)
+``lpm_top``         SIGNOFF PASS, 30 passed (run 40)
+``lpm_top-eco1``    SIGNOFF PASS, 31 passed (run 41)
+Own checks          17 passed: four-state, scan shift (partition,
+                    top, ECO top), flat timing and excerpt (1.0 and
+                    ECO), SLVT share, floorplan and clock figures at
+                    SS and FF (1.0 and ECO)
+=================== ============================================
 
 The clone has no lock folder beside it, so lock is not applicable there.
-The table below compares the release 1.0 top (run 33) with the ECO top
-(run 34). Flat figures are from ``scripts/flat_timing.sh`` on both levels.
+In the working build, whose ECO database is byte-identical,
+``signoff run signoff/lpm_top-eco1.toml --release`` (own ``--out``) then
+gave ``SIGNOFF PASS lpm_top-eco1: 32 passed``, with lock, goals and record
+(18 of 18 figures) among them and nothing open. The table below compares the release 1.0 top (run 40) with the ECO
+top of the release run (run 41) and with the first plan's (run 34). Flat
+figures are from ``scripts/flat_timing.sh`` on both levels.
 
-============================== ============ ============
-Figure                         1.0 (run 33) 1.1 (run 34)
-============================== ============ ============
-Cells added / removed / moved  none         336 / 243 / 0
-Nets rerouted                  none         881
-Top setup at SS (sign-off)     +65.2 ps     +35.3 ps
-Top hold at FF (sign-off)      +4.2 ps      +4.2 ps
-Flat func setup SS / hold FF   +23.5 / +3.5 +23.5 / +3.5
-Flat func setup FF             +274.3 ps    +199.1 ps
-Clock tap spread SS / FF       2.3 / 1.4 ps 2.3 / 1.4 ps
-Insertion SS                   460.9 ps     460.9 ps
-Skew SS / FF                   61.6 / 35.5  61.6 / 35.5
-Top power, TT (estimate)       117.64 mW    117.65 mW
-Top cell area                  2,121.6 um2  2,132.9 um2
-============================== ============ ============
+============================== ============ ============== ==============
+Figure                         1.0 (run 40) 1.1 (run 41)   First plan
+                                                           (run 34)
+============================== ============ ============== ==============
+Cells added / removed / moved  none         190 / 32 / 0   336 / 243 / 0
+Nets rerouted                  none         329            881
+Top setup at SS (sign-off)     +65.2 ps     +35.8 ps       +35.3 ps
+Top hold at FF (sign-off)      +4.2 ps      +4.3 ps        +4.2 ps
+Flat func setup SS / hold FF   +23.5 / +3.5 +23.5 / +3.5   +23.5 / +3.5
+Flat func setup FF             +274.3 ps    +199.5 ps      +199.1 ps
+Clock tap spread SS / FF       2.3 / 1.4 ps 2.3 / 1.4 ps   2.3 / 1.4 ps
+Insertion SS / FF              460.9 /      460.9 /        460.9 /
+                               269.3 ps     269.3 ps       269.3 ps
+Skew SS / FF                   61.6 / 35.5  61.6 / 35.5    61.6 / 35.5
+Hold buffers, top              6.4%         6.3%           6.4%
+Top power, TT (estimate)       117.64 mW    117.65 mW      117.65 mW
+Top cell area                  2,121.6 um2  2,138.8 um2    2,132.9 um2
+============================== ============ ============== ==============
 
-The worst flat setup path at FF is now the new ready path
-(``u_core_reset.second_stage_reg`` to ``sw2_tlp_ready``). At SS the flat
-worst path stays in the partition.
+The worst flat setup path at FF is the new ready path
+(``u_core_reset.second_stage_reg`` to ``sw2_tlp_ready``), as with the first
+plan. At SS the flat worst path stays in the partition. The top's cell
+area is 6 um2 larger than with the first plan, which removed the
+release's multiplexer with the cells it copied.
+
+Runs 32 to 37 were made with the first plan. Runs 32 to 34 are one ``make
+signoff THREADS=8`` from a fresh clone of 6992f38 with no build folder,
+from 22:38:22 to 01:31:10: SIGNOFF PASS for both levels of 1.0 (29 and 30
+passed), SIGNOFF OPEN for the ECO (30 passed, the nets goal open) and 19
+own checks passed. Runs 35 to 37 are a ``make signoff THREADS=8`` of
+bb8a0ad, which changes only the bench, in the working build folder: SIGNOFF
+PASS with 30 and 31 passed, SIGNOFF OPEN for the ECO with 31 passed, and
+the final DEF and netlist of both tops byte-identical to runs 33 and 34.
 
 7 Open
 ======
@@ -360,8 +379,12 @@ worst path stays in the partition.
 8 Hand-off
 ==========
 
-``make handoff RUN=37 RELEASE=1.1`` built ``build/handoff_1.1`` from the ECO
-top and the partition of 1.0 in the working build folder of runs 35 to 37:
-39 files with a manifest naming commit ee494c8 and run 37, every checksum
-matching. The standalone SDC files of both levels passed their checks
-against the flat timing (top) and the partition's own SDC.
+``make handoff RUN=41 RELEASE=1.1`` in the clone of the release run built
+``build/handoff_1.1`` from the ECO top of run 41 and the partition of 1.0
+in 5 min 38 s: 39 files with a manifest naming commit 1fd35fe and run 41,
+every checksum matching (``sha256sum -c`` on the manifest). The standalone
+SDC files of both levels, 8 of 8, passed their checks against the flat
+timing (top) and the partition's own SDC.
+
+The hand-off of the first plan, ``make handoff RUN=37 RELEASE=1.1`` on the
+working build of runs 35 to 37 (commit ee494c8), is superseded by this one.

@@ -21,9 +21,14 @@ patch. `flow/eco_top.tcl` applies the plan to the release's top database:
 190 cells added, 32 removed, none moved, 4 registers joined to the fabric
 clock tree and scan chain, and 329 nets rerouted, within every goal set
 before the first ECO run. The partition and its views are those of 1.0.
-In the working build (run 38, commit 1fd35fe) `lpm_top-eco1` gave SIGNOFF
-PASS with 32 checks passed, and every own check of the ECO passed.
-The clean-checkout runs 32 to 37 in the record were made with the first
+One `make signoff THREADS=8` from a fresh clone of 1fd35fe with an empty
+build folder (runs 39 to 41, 2 h 53 min) built and signed off 1.0 again
+(SIGNOFF PASS at both levels, 29 and 30 passed), then made the ECO and ran
+its checks: `lpm_top-eco1` gave SIGNOFF PASS with 31 checks passed, and
+all 17 own checks passed. Its ECO database is byte-identical to that of run
+38 in the working build, where `signoff run --release` on `lpm_top-eco1`,
+which compares the lock too, gave SIGNOFF PASS with 32 checks passed. `make handoff RUN=41 RELEASE=1.1` built the hand-off views. The
+earlier clean-checkout runs 32 to 37 in the record were made with a first
 plan, which copied the multiplexer and missed the nets goal.
 
 Release 1.0 is commit b9c13fc, signed off in runs 25 and 26
@@ -48,7 +53,7 @@ simulation with delays was not run.
 Each figure names the run and the commit that gave it; flow runs are
 recorded in `runs/`. The release 1.0 figures below are those of runs 25
 and 26, from a clean clone of b9c13fc, whose setup, hold and power runs 32, 33,
-35 and 36 gave again; the release 1.1 rows are those of the ECO. Bench figures come from the `signoff run` of each level.
+35, 36, 39 and 40 gave again; the release 1.1 rows are those of the ECO. Bench figures come from the `signoff run` of each level.
 Figures that rest on the SRAMs' typical-only view are estimates.
 
 | Target | Specification | Measured | Run | Commit |
@@ -72,11 +77,11 @@ Figures that rest on the SRAMs' typical-only view are estimates.
 | Power, TT, workload | estimate | 117.6 mW top, 26.98 mW a partition (estimates) | runs 25, 26 | b9c13fc |
 | Slew at SS | <= 320 ps | partition 298.9 ps worst, top 285.3 ps worst | runs 25, 26 | b9c13fc |
 | Mutants | sign-off bars: 85% all, 70% control | partition 30 of 30, 20 of 20; top 27 of 30, 20 of 20 | runs 25, 26 | b9c13fc |
-| Mutants, new bench | same bars | top 30 of 30, 20 of 20; ECO 29 of 30, 20 of 20 (again in run 38) | runs 36, 37, 38 | bb8a0ad, 1fd35fe |
-| Release 1.1 ECO: setup SS, hold FF | >= 0 | top +35.8 ps, +4.3 ps; flat func +23.5 ps SS, +3.5 ps FF | run 38 | 1fd35fe |
-| Release 1.1 ECO: cells and nets | goals 360 added, 280 removed, 0 moved, 700 nets | 190 added, 32 removed, 0 moved, 329 nets (first plan, runs 34 and 37: 336, 243, 0, 881, missed) | run 38 | 1fd35fe |
-| Release 1.1 ECO: clock figures | as above | spread 2.3 / 1.4 ps, insertion 460.9 / 269.3 ps, skew 61.6 / 35.5 ps (SS / FF), hold buffers 6.3% top | run 38 | 1fd35fe |
-| Release 1.1 power, TT, workload | estimate | 117.65 mW top (estimate) | run 38 | 1fd35fe |
+| Mutants, new bench | same bars | top 30 of 30, 20 of 20; ECO 29 of 30, 20 of 20 (again in run 38) | runs 36, 37, 38, 41 | bb8a0ad, 1fd35fe |
+| Release 1.1 ECO: setup SS, hold FF | >= 0 | top +35.8 ps, +4.3 ps; flat func +23.5 ps SS, +3.5 ps FF | runs 38, 41 | 1fd35fe |
+| Release 1.1 ECO: cells and nets | goals 360 added, 280 removed, 0 moved, 700 nets | 190 added, 32 removed, 0 moved, 329 nets (first plan, runs 34 and 37: 336, 243, 0, 881, missed) | runs 38, 41 | 1fd35fe |
+| Release 1.1 ECO: clock figures | as above | spread 2.3 / 1.4 ps, insertion 460.9 / 269.3 ps, skew 61.6 / 35.5 ps (SS / FF), hold buffers 6.3% top | runs 38, 41 | 1fd35fe |
+| Release 1.1 power, TT, workload | estimate | 117.65 mW top (estimate) | runs 38, 41 | 1fd35fe |
 | Coverage | sign-off bar: 90% lines and branches | partition 100%, 100%; top 100%, 99.71% | runs 25, 26 | b9c13fc |
 
 ## Errata of release 1.0
