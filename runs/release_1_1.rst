@@ -80,7 +80,7 @@ the script writes the first plan again, line for line.
 removes the fill, creates the cells, places each new cell by the endpoints
 and new cells around it, connects each old signal from its nearest copy
 (a clock pin only to a net that already clocks registers), moves the
-endpoints, removes the cells left dead, and puts each new register into the
+endpoints and the fed reads, removes the cells left dead, and puts each new register into the
 fabric scan chain after the nearest register on its clock net. The new cells
 are legalized with every start cell locked, repair adds buffers and
 setup fixes only where the new logic needs them, and only the nets whose
