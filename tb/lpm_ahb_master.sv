@@ -174,4 +174,65 @@ module lpm_ahb_master (
       fail("ERROR on the second of two transfers");
   endtask
 
+  // ==========================================================================
+  // Write stream
+  // ==========================================================================
+
+  // Writes to one address in every cycle until stream_stop is set. A word
+  // put in the insert queue goes out in place of the next one.
+  logic [11:0] insert_address [$];
+  logic [31:0] insert_data [$];
+  bit          stream_stop = 0;
+  realtime     inserted_at = 0;
+
+  function automatic void insert(input logic [11:0] address, input logic [31:0] data);
+    insert_address.push_back(address);
+    insert_data.push_back(data);
+  endfunction
+
+  task automatic write_stream(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic [31:0] previous;
+    bit          previous_inserted;
+    bit          error_response;
+
+    stream_stop = 0;
+    previous = data;
+    previous_inserted = 0;
+    address_phase(address, 1'b1, WORD);
+    do
+      @(posedge fabric_clk);
+    while (ahb_hready !== 1'b1);
+
+    while (!stream_stop) begin
+      logic [11:0] next_address;
+      logic [31:0] next_data;
+      bit          next_inserted;
+      next_inserted = (insert_address.size() > 0);
+      if (next_inserted) begin
+        next_address = insert_address.pop_front();
+        next_data = insert_data.pop_front();
+      end else begin
+        next_address = address;
+        next_data = data;
+      end
+      address_phase(next_address, 1'b1, WORD);
+      ahb_hwdata = previous;
+      data_phase_end(unused, error_response);
+      if (error_response)
+        fail("ERROR on a streamed write");
+      if (previous_inserted)
+        inserted_at = $realtime;
+      previous = next_data;
+      previous_inserted = next_inserted;
+    end
+
+    bus_idle(previous);
+    data_phase_end(unused, error_response);
+    if (error_response)
+      fail("ERROR on a streamed write");
+    if (previous_inserted)
+      inserted_at = $realtime;
+  endtask
+
 endmodule

@@ -65,6 +65,7 @@ module lpm_port_agent
   input  logic         ingress_hold,
   input  int           pause_at_beat,
   input  logic         resume_cut_tlp,
+  input  logic         hold_offered,
   input  int           stray_total,
 
   // configuration that the core domain runs
@@ -573,6 +574,12 @@ module lpm_port_agent
   // Reset
   // ==========================================================================
 
+  // A header offered and not taken stays with the switch core across a
+  // reset when the test asks for it, and is offered again afterwards.
+  function automatic bit holding();
+    return hold_offered && drive_active && drive_beat == 0;
+  endfunction
+
   task automatic sample_reset();
     if (core_rst_n !== 1'b1) begin
       reset_low_run++;
@@ -600,7 +607,7 @@ module lpm_port_agent
           tlp_state[slot] = ST_DISCARDED;
       end
       order_head = order_tail;
-      if (drive_active || tlp_state[drive_slot] == ST_PRESENTING)
+      if (!holding() && (drive_active || tlp_state[drive_slot] == ST_PRESENTING))
         tlp_state[drive_slot] = ST_DISCARDED;
       if (orphan_active)
         tlp_state[orphan_slot] = ST_DISCARDED;
@@ -768,6 +775,7 @@ module lpm_port_agent
         fail("credit returned while sw_credit_init is high");
       hdr_returns = 0;
       data_returns = 0;
+      drive_uncommitted = drive_uncommitted || holding();
       np_pulse_ptr = class_tail[CLASS_NP];
       for (int c = 0; c < 3; c++) begin
         class_hdr_ptr[c] = class_tail[c];
@@ -1470,6 +1478,10 @@ module lpm_port_agent
     logic [1:0]   last_dw;
 
     if (core_rst_n !== 1'b1 || reset_low_run > 0 || !checks_on) begin
+      if (holding()) begin
+        sw_tlp_valid <= 1'b0;
+        return;
+      end
       // The switch core is not reset with the block, so it may go on with
       // the TLP that the reset cut off, from the beat it had reached.
       if (resume_cut_tlp && drive_active && drive_beat > 0 && !orphan_active) begin
