@@ -296,9 +296,7 @@ STA         ?= sta
 SIGNOFF_DIR := $(BUILD)/signoff/steps
 CLOCK_ENV    = TOP_NETLIST=$(TOP_DIR)/6_final.v TOP_SPEF=$(TOP_DIR)/6_final.spef PORT_DIR=$(PORT_DIR)
 
-ECO_CLOCK    = TOP_NETLIST=$(ECO_DIR)/6_final.v TOP_SPEF=$(ECO_DIR)/6_final.spef PORT_DIR=$(PORT_DIR)
-
-signoff: port-gds port-views top-gds kit-views $(PORT_DIR)/pins.txt $(TOP_DIR)/pins.txt eco-gds
+signoff: port-gds port-views top-gds kit-views $(PORT_DIR)/pins.txt $(TOP_DIR)/pins.txt
 	@mkdir -p $(SIGNOFF_DIR); \
 	: > $(SIGNOFF_DIR)/steps.txt; \
 	step() { \
@@ -325,15 +323,6 @@ signoff: port-gds port-views top-gds kit-views $(PORT_DIR)/pins.txt $(TOP_DIR)/p
 	step floorplan      env ROUTED=1 $(OR_RUN) scripts/check_floorplan.tcl; \
 	step clock_ss       env CORNER=ss $(CLOCK_ENV) $(STA) -exit -threads $(THREADS) scripts/clock_figures.tcl; \
 	step clock_ff       env CORNER=ff $(CLOCK_ENV) $(STA) -exit -threads $(THREADS) scripts/clock_figures.tcl; \
-	step level_eco1     signoff run signoff/$(TOP)-eco1.toml; \
-	step xcheck_eco1    sh scripts/xcheck.sh $(ECO_DIR)/src/rtl; \
-	step scan_eco1      sh scripts/scan_shift.sh $(TOP) $(ECO_DIR)/6_final.v; \
-	step flat_eco1      env TOP_DIR=$(ECO_DIR) OUT=$(BUILD)/flat_eco1 sh scripts/flat_timing.sh; \
-	step excerpt_eco1   sh -c 'python3 scripts/flat_excerpt.py $(BUILD)/flat_eco1 > $(BUILD)/flat_eco1/excerpt.txt'; \
-	step slvt_eco1      env TOP_DIR=$(ECO_DIR) tclsh scripts/slvt_share.tcl; \
-	step floorplan_eco1 env ROUTED=1 LEVELS=$(TOP) TOP_ODB=$(ECO_DIR)/6_final.odb $(OR_RUN) scripts/check_floorplan.tcl; \
-	step clock_ss_eco1  env CORNER=ss $(ECO_CLOCK) $(STA) -exit -threads $(THREADS) scripts/clock_figures.tcl; \
-	step clock_ff_eco1  env CORNER=ff $(ECO_CLOCK) $(STA) -exit -threads $(THREADS) scripts/clock_figures.tcl; \
 	echo "==== sign-off steps"; \
 	cat $(SIGNOFF_DIR)/steps.txt; \
 	passed=$$(grep -c ' PASS$$' $(SIGNOFF_DIR)/steps.txt); \
@@ -345,4 +334,3 @@ signoff: port-gds port-views top-gds kit-views $(PORT_DIR)/pins.txt $(TOP_DIR)/p
 # ----------------------------------------------------------------------------
 
 include flow/handoff.mk
-include eco/eco.mk

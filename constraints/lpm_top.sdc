@@ -152,14 +152,15 @@ set_output_delay {*}$fabric -min 0   [get_ports {scan_out[34]}]
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# Each exception reaches the clear pins of the port's own synchronizer only,
+# Each exception reaches the first stage of the pin's own synchronizer only,
 # so any other path from a reset pin is left without a bound and fails.
-set core_reset_pins   [get_pins {u_core_reset.first_stage_reg/RESETN u_core_reset.second_stage_reg/RESETN}]
-set fabric_reset_pins [get_pins {u_fabric_reset.first_stage_reg/RESETN u_fabric_reset.second_stage_reg/RESETN}]
+set core_reset_pins   [get_pins {u_core_reset.first_stage_reg/D}]
+set fabric_reset_pins [get_pins {u_fabric_reset.first_stage_reg/D}]
 
 if {$mode ne "shift"} {
-    # core_rst_n is asynchronous, so its recovery path is bounded to one
-    # core period in place of a budget
+    # core_rst_n is asynchronous and reaches the logic only through its
+    # synchronizer, so its path to the first stage is bounded to one core
+    # period in place of a budget
     set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_pins
     # No hold relation exists to an asynchronous pin
     set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_pins

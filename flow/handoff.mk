@@ -4,18 +4,9 @@
 # ============================================================================
 
 # make handoff RUN=N, after make signoff. Included at the end of the Makefile.
-# Release 1.1 takes the ECO's top: make handoff RUN=N RELEASE=1.1.
 
-RELEASE      ?= 1.0
-ifeq ($(RELEASE),1.0)
 HANDOFF_TOP  := $(TOP_DIR)
 HANDOFF      := $(BUILD)/handoff
-else ifeq ($(RELEASE),1.1)
-HANDOFF_TOP  := $(BUILD)/eco1
-HANDOFF      := $(BUILD)/handoff_1.1
-else
-$(error RELEASE is 1.0 or 1.1)
-endif
 HANDOFF_WORK := $(HANDOFF)_work
 HANDOFF_ENV   = TOP_DIR=$(HANDOFF_TOP) PORT_DIR=$(PORT_DIR)
 

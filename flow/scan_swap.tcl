@@ -27,17 +27,12 @@ set scan_tie_net  [odb::dbNet_create $block scan_tie]
 # Flop swap
 # ----------------------------------------------------------------------------
 
-# Flops with an asynchronous set or reset have no scan twin. They are the
-# reset synchronizers, which test_mode bypasses, so they stay off the chains.
+# Flops with an asynchronous set or reset have no scan twin, and the design
+# has none, so any flop left unswapped stops the flow.
 set swapped  0
 set kept     {}
-set unscanned 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[string match DFFASRHQN* $master_name]} {
-        incr unscanned
-        continue
-    }
     if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> edge drive vt]} {
         if {[regexp {^DFF} $master_name]} {
             lappend kept "[$inst getName] ($master_name)"
@@ -66,4 +61,4 @@ foreach inst [$block getInsts] {
 if {[llength $kept] > 0} {
     utl::error FLW 11 "flops without a scan twin: [join [lrange $kept 0 9] {, }]"
 }
-utl::report "scan swap: $swapped flops replaced, $unscanned asynchronous-reset flops left off the chains"
+utl::report "scan swap: $swapped flops replaced"

@@ -37,10 +37,6 @@ signoff_step() {
 signoff_step top_function  signoff/lpm_top.toml  --only lock,design,bench,mutants,coverage
 signoff_step port_function signoff/lpm_port.toml --only lock,design,bench,mutants
 
-# Function checks of the release 1.1 ECO, on the patched copy
-step eco_src make eco-src
-signoff_step eco_function signoff/lpm_top-eco1.toml --only lock,design,bench,mutants
-
 # Four-state reset check of the RTL
 step xcheck sh scripts/xcheck.sh
 
