@@ -615,10 +615,13 @@ following rules:
   and rises in the cycle after it falls, or later, so the first TLP is
   charged against the reloaded counts;
 * no credit is returned in a cycle with ``sw<n>_credit_init`` high;
-* ``dl<n>_tl_reset`` is high for the same time, and the data-link layer must
-  take the link down and initialize flow control again, so the block's
-  counts of the partner's credits restart at the next rise of
-  ``dl<n>_link_up``;
+* ``dl<n>_tl_reset`` rises one edge after ``sw<n>_credit_init``, is high
+  through the reset and its first cycle after, and falls two cycles before
+  ``sw<n>_credit_init``;
+* the block's counts of the partner's credits restart at the reset, so the
+  data-link layer must take the link down (``dl<n>_link_up`` low) before
+  ``dl<n>_tl_reset`` falls and initialize flow control again, and the counts
+  start from zero at the next rise of ``dl<n>_link_up``;
 * every queued TLP is discarded;
 * the power unit keeps no link state across the reset and follows
   ``dl<n>_pm_state`` from the first cycle after it.

@@ -101,12 +101,14 @@ TLPs, and the credit reload covers its credits. The other outputs of release
 1.0 follow the table above.
 
 Every TLP still queued after E1 is discarded. The switch core reloads its
-counts of this port's credits (section 4.3) while ``sw<n>_credit_init`` is
-high. The data-link layer takes the link down while ``dl<n>_tl_reset`` is
-high and initializes flow control again, so the block's counts of the link
-partner's credits restart at the next rise of ``dl<n>_link_up``.
+counts of this port's credits (section 3.1) while ``sw<n>_credit_init`` is
+high. The block's counts of the link partner's credits restart at the reset,
+so the data-link layer must take the link down (``dl<n>_link_up`` low)
+before ``dl<n>_tl_reset`` falls and initialize flow control again. The
+counts then start from zero at the next rise of ``dl<n>_link_up``.
 
-``sw<n>_credit_init`` falls at most 8 cycles after ``core_rst_n`` rises.
+``sw<n>_credit_init`` falls at most 8 cycles after ``core_rst_n`` rises, and
+``dl<n>_tl_reset`` falls two cycles before it.
 ``sw<n>_tlp_ready`` is low in every cycle in which ``sw<n>_credit_init`` is
 high, and rises in the cycle after ``sw<n>_credit_init`` falls, or later. No
 beat is therefore taken before the switch core has reloaded its counts, and
@@ -118,10 +120,8 @@ After a core reset, and in general whenever no TLP is open, the port takes
 every beat that has ``sw<n>_tlp_sop`` low and discards it. It writes no row
 and returns no credit for such a beat, and the switch core, having reloaded
 its counts, owes none for it. The first beat with ``sop`` starts the next
-TLP. The power unit keeps no link state across a reset. From the first
-cycle after reset it follows the state reported on ``dl<n>_pm_state``: a
-link that is in L1 when the reset ends gets an exit request as soon as a TLP
-for it queues.
+TLP. The power unit keeps no link state across a reset and follows
+``dl<n>_pm_state`` from the first cycle after it.
 
 The core domain then asks the fabric domain for a full configuration
 transfer. Until it arrives, the core runs the reset values of the
@@ -392,7 +392,10 @@ is accepted or the link goes down. ``dl<n>_tlp_ready`` may be low for any
 number of cycles.
 
 With credits not limiting and traffic queued, the port sends one beat in
-every cycle, or 128 Gb/s at 1.0 GHz.
+every cycle, or 128 Gb/s at 1.0 GHz. The exception is a non-posted or
+completion TLP that must follow a posted TLP, which is picked no earlier
+than three cycles after that posted TLP. Up to two idle cycles can therefore
+follow a posted TLP of one or two beats when nothing else is eligible.
 
 4.5 Transmitter L0s
 -------------------
@@ -400,9 +403,10 @@ every cycle, or 128 Gb/s at 1.0 GHz.
 The port is *idle* in a cycle in which no TLP is queued and
 ``dl<n>_link_up`` is high. With ``L0S_EN`` set, ``dl<n>_l0s_req`` rises
 after the port has been idle for ``L0S_IDLE`` consecutive cycles, plus at
-most 4 cycles of pipeline. It falls within 4 cycles after a beat is
+most 4 cycles of pipeline. It falls within 4 cycles after a header beat is
 accepted on ``sw<n>_`` or ``dl<n>_link_up`` falls, and within 4 cycles after
-``L0S_EN`` reaches the core domain cleared. It never rises while a TLP
+``L0S_EN`` reaches the core domain cleared. A beat discarded for want of
+``sop`` (section 2.1) does not make it fall. It never rises while a TLP
 accepted two or more cycles earlier is still queued. An ``L0S_IDLE`` of zero
 is taken as one.
 
@@ -421,10 +425,11 @@ them fails at every edge from t-2 to t+2:
 * no TLP is queued for the port;
 * ``dl<n>_exit_req`` is low.
 
-Where a condition changes within that window the answer may be either. A TLP
-accepted on ``sw<n>_`` near an accepted request is never stranded: it is
-sent before the link enters L1, or it raises the exit request once L1 is
-reached (section 4.7).
+A TLP whose header beat is sampled on ``sw<n>_`` after edge t does not count
+as queued for the request. Where a condition changes within that window the
+answer may be either. A TLP accepted on ``sw<n>_`` near an accepted request is
+never stranded: it is sent before the link enters L1, or it raises the exit
+request once L1 is reached (section 4.7).
 
 After an accept the port starts no new TLP on ``dl<n>_`` until
 ``dl<n>_pm_state`` has been sampled in L1 and then at L0, or until
@@ -454,7 +459,9 @@ needs both. A port is *ready for L1.2* when ``L12_EN`` is set, its
 tolerance exceeds ``LTR_THRESHOLD`` (section 4.10). ``dl<n>_l12_allow`` is
 high while both ports of the pair are ready, and the two ports of a pair
 raise and drop it on the same edge. Either port's exit, or a change that
-makes either port not ready, drops it for both. When the two ports become
+makes either port not ready, drops it for both. Each condition reaches
+``dl<n>_l12_allow`` through its own pipeline, and the allow follows a change
+in either port's readiness within 4 cycles. When the two ports become
 ready on the same edge as one of them raises an exit request, L1.2 is not
 allowed. A data-link layer whose ``dl<n>_l12_allow`` falls while in L1.2
 returns the link to L1.0, which restarts the shared reference clock.
@@ -468,27 +475,33 @@ A data-link layer that samples both high must act on the exit request.
 -----------------------------
 
 A port *sleeps* when ``dl<n>_link_up`` is low, or when its
-``dl<n>_pm_state`` is in L1 with its exit request low and no TLP queued. ``up_l1_req`` is high while all four ports
-sleep and ``UP_L1_EN`` is set, and low within 5 cycles after any of these
-stops.
+``dl<n>_pm_state`` is in L1 with its exit request low and no TLP queued.
+``up_l1_req`` is high while all four ports sleep and ``UP_L1_EN`` is set. It
+rises within 4 cycles after all four ports sleep, and falls within 5 cycles
+after any of these stops. A beat accepted on ``sw<n>_``, including one
+discarded for want of ``sop``, holds ``up_l1_req`` low for up to 2 cycles.
 
 A port's exit *begins* at the edge at which its ``dl<n>_exit_req`` rises, or
 at which its ``dl<n>_pm_state`` is first sampled out of L1 after being in L1.
 ``up_exit_req`` is high after edge e + 5 at the latest, where e is the edge at
 which any port's exit begins.
 It stays high while any port's exit request is high, and until
-``up_link_state`` is sampled at L0; it is high for at least one cycle for
-each exit. ``up_l1_req`` and ``up_exit_req`` come from one register and are
-never high together, and ``up_l1_req`` falls no later than ``up_exit_req``
-rises.
+``up_link_state`` is sampled at L0, and it is high for at least one cycle for
+each exit. It falls within 4 cycles once no port's exit request is high and
+``up_link_state`` has been sampled at L0. While ``up_exit_req`` is held,
+``up_l1_req`` stays low, even when all four ports sleep again.
+``up_l1_req`` and ``up_exit_req`` come from one register and are never high
+together, and ``up_l1_req`` falls no later than ``up_exit_req`` rises.
 
 4.10 Latency tolerance
 ----------------------
 
-An LTR of value V and scale S means V x 32^S ns; scales 6 and 7 are taken as
-5. ``dl<n>_ltr_valid`` low means that the endpoint has no requirement, which
-exceeds every threshold. A port's tolerance exceeds ``LTR_THRESHOLD`` when it
-is strictly greater than the threshold's latency.
+An LTR of value V and scale S means V x 32^S ns, with scales 6 and 7 taken as
+5. ``LTR_THRESHOLD`` is coded in the same way from the TH_VAL and TH_SC fields
+of LTRTH, as TH_VAL x 32^TH_SC ns. ``dl<n>_ltr_valid`` low means that the
+endpoint has no requirement, which exceeds every threshold. A port's tolerance
+exceeds ``LTR_THRESHOLD`` when it is strictly greater than the threshold's
+latency.
 
 ``up_ltr_valid`` is high when any port with ``dl<n>_link_up`` high reports a
 requirement, and ``up_ltr_value`` and ``up_ltr_scale`` are then the encoding
@@ -578,13 +591,15 @@ L0S       15:0    L0S_IDLE  0x0100  Idle cycles of ``core_clk`` before the L0s
                                     request.
 LTRTH     9:0     TH_VAL    0       Threshold value.
 LTRTH     12:10   TH_SC     0       Threshold scale.
-PSTAT     2:0     PM_STATE  0       ``dl<n>_pm_state``.
+PSTAT     2:0     PM_STATE  0       ``dl<n>_pm_state`` as received, code 7
+                                    included.
 PSTAT     3       LINK_UP   0       ``dl<n>_link_up``.
 PSTAT     4       L0S_REQ   0       ``dl<n>_l0s_req``.
 PSTAT     5       EXIT_REQ  0       ``dl<n>_exit_req``.
 PSTAT     6       L12_ALLOW 0       ``dl<n>_l12_allow``.
 PSTAT     7       EMPTY     0       No TLP queued for the port.
-TLPCNT    15:0    TLP_IN    0       TLPs accepted on ``sw<n>_``, modulo 2^16.
+TLPCNT    15:0    TLP_IN    0       TLPs accepted on ``sw<n>_``, counted at
+                                    the header beat, modulo 2^16.
 TLPCNT    31:16   TLP_OUT   0       TLPs sent whole on ``dl<n>_``, modulo
                                     2^16. Discarded TLPs are not counted.
 L1CNT     15:0    L1_ACC    0       L1 requests accepted, modulo 2^16.
@@ -633,9 +648,12 @@ word for as long as those writes go on (erratum F1). In release 1.0 a written
 value is in the core within 2 us of the last write to any control register.
 
 Status and counter registers show a value sampled in the core domain no more
-than 2 us before the read; a read never returns a value older than one that
-an earlier read returned. With core traffic stopped, a read made 2 us later
-returns the exact count.
+than 2 us before the read, and a read never returns a value older than one
+that an earlier read returned. All fields of one register are loaded at one
+``core_clk`` edge, each from its pin or event no more than 3 cycles earlier.
+TLP_IN lags further, and a TLP is counted in it 6 cycles after its header
+beat is accepted on ``sw<n>_``. With core traffic stopped, a read made 2 us
+later returns the exact count.
 
 6 Requests that meet
 ====================
@@ -653,8 +671,9 @@ A posted TLP is released in the cycle that a     The new TLP does not wait for t
 non-posted or completion TLP is accepted
 A credit is returned in the cycle that a new     Both take effect; the new TLP's beat never goes
 TLP arrives                                      into the row whose credit is being returned.
-The endpoint's L1 request meets arriving         Rejected if a beat has been sampled on
-traffic                                          ``sw<n>_`` by edge t (section 4.6); a TLP sampled
+The endpoint's L1 request meets arriving         Rejected if the header beat of a TLP still queued
+traffic                                          at edge t+2 was sampled on ``sw<n>_`` by edge t
+                                                 (section 4.6). A TLP whose header beat is sampled
                                                  later stays queued and raises the exit request
                                                  once L1 is reached (section 4.7).
 A TLP is picked before an L1 accept and waits    It counts as queued until the data-link layer

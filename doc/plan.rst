@@ -105,7 +105,11 @@ model.
 A TLP with L payload beats holds the output for L + 1 cycles. The header row
 is read in the pick cycle and the payload rows in the L cycles after it, so
 the next pick comes L + 1 cycles after the last and the output carries one
-beat in every cycle.
+beat in every cycle. A non-posted or completion TLP that must follow a
+posted TLP is picked no earlier than three cycles after that TLP's pick,
+because the posted release, the tag-empty bit and the eligibility bit are
+registered in turn. Up to two idle cycles can therefore follow a posted TLP
+of one or two beats when nothing else is eligible.
 
 2.4 Credits
 -----------
@@ -172,13 +176,16 @@ A core reset alone discards every queued TLP and holds every
 ``sw<n>_tlp_ready`` low. Credit counts shared with blocks outside are
 restarted on both sides: ``sw<n>_credit_init`` is high through the reset and
 its first cycle after, and the switch core reloads its counts of this port's
-credits while it is high. ``dl<n>_tl_reset`` is high for the same time, and
-the data-link layer takes the link down and initializes flow control again,
-so the egress counts restart at the next rise of ``dl<n>_link_up``. The power
-unit keeps no link state across a reset and follows the state reported on
-``dl<n>_pm_state`` from the first cycle after. The core domain then asks for
-a full configuration transfer, so it runs the values that a register read
-returns.
+credits while it is high. ``dl<n>_tl_reset`` rises one edge after
+``sw<n>_credit_init``, is high through the reset and its first cycle after,
+and falls two cycles before ``sw<n>_credit_init``, because the partition drops
+both on one edge and the spine adds two register stages to
+``sw<n>_credit_init``. The data-link layer takes the link down and initializes
+flow control again, so the egress counts restart at the next rise of
+``dl<n>_link_up``. The power unit keeps no link state across a reset and
+follows the state reported on ``dl<n>_pm_state`` from the first cycle after.
+The core domain then asks for a full configuration transfer, so it runs the
+values that a register read returns.
 
 4.2 Fabric reset alone
 ----------------------
@@ -252,9 +259,64 @@ pair\_                         south (pair)  L1.2 readiness to and from the
                                              partner
 ============================== ============= ==================================
 
+The function and timing of each partition port are given in the table below.
+Edges are those of ``core_clk`` at the partition's pins, and a port that
+follows a ``dl_`` pin changes at the edge that samples that pin unless
+stated.
+
+=================================== ==== =====================================================
+Port                                Dir  Function and timing
+=================================== ==== =====================================================
+core_rst_n                          in   Synchronous reset from a spine register, one edge
+                                         behind the spine's own reset.
+sw_tlp_valid, sw_tlp_sop,           in   The switch-core stream, two spine register stages
+sw_tlp_eop, sw_tlp_last_dw,              behind the ``sw<n>_`` pins. Every beat offered while
+sw_tlp_data                              ``sw_tlp_ready`` is high is taken.
+sw_tlp_ready, sw_credit_init,       out  As the ``sw<n>_`` pins, which follow two spine
+sw_cr_hdr, sw_cr_data,                   register stages later.
+sw_np_discard
+pm_wake                             in   High in the cycle in which a header beat
+                                         (``sw_tlp_sop`` high) is offered on ``sw_`` and in
+                                         the cycle after. Beats without ``sop`` leave it
+                                         low. It counts as a queued TLP for the power unit
+                                         until the partition's own count takes over.
+pm_state, pm_link_up, pm_ltr_valid, out  ``dl_pm_state``, ``dl_link_up`` and the endpoint's
+pm_ltr_value, pm_ltr_scale               LTR, registered.
+pm_exit_req, pm_l0s_req,            out  The flops that drive ``dl_exit_req``,
+pm_l12_allow                             ``dl_l0s_req`` and ``dl_l12_allow``.
+pm_sleep                            out  The port sleeps (interface, section 4.9). One edge
+                                         after ``pm_state`` and ``pm_link_up``.
+pm_empty                            out  No TLP queued. Falls one edge after a header beat
+                                         is sampled on ``sw_``, rises one edge after the
+                                         last queued TLP's last beat is taken on ``dl_``.
+pm_exit_begin                       out  One-cycle pulse at the edge at which ``dl_exit_req``
+                                         rises, and another one edge after ``pm_state``
+                                         leaves L1, so one exit can give two.
+stat_tlp_in                         out  One-cycle pulse for each header beat accepted on
+                                         ``sw_``, one edge after the edge that samples it.
+stat_tlp_out                        out  One-cycle pulse for each TLP sent whole, at the
+                                         edge at which ``dl_`` takes its last beat.
+stat_l1_accept, stat_l1_reject      out  The flops that drive ``dl_l1_accept`` and
+                                         ``dl_l1_reject``, one pulse for each answer.
+stat_l0s_entry                      out  One-cycle pulse at the edge at which ``dl_l0s_req``
+                                         rises.
+cfg_l0s_en, cfg_l1_en, cfg_l12_en   in   Core copy of PCTRL, from spine registers. A
+                                         change takes effect at the next edge.
+cfg_l0s_idle                        in   Core copy of L0S, as ``cfg_l0s_en``.
+cfg_ltr_th_value, cfg_ltr_th_scale  in   Core copy of LTRTH, as ``cfg_l0s_en``.
+pair_l12_ready_out                  out  This port is ready for L1.2 (interface, section
+                                         4.8), registered.
+pair_l12_ready_in                   in   The partner's ``pair_l12_ready_out``.
+                                         ``dl_l12_allow`` is registered from the two.
+dl\_                                     As the ``dl<n>_`` pins at the top.
+scan_en, test_mode, scan_in[7:0],        Eight scan chains, 8n to 8n+7 at the top.
+scan_out[7:0]
+=================================== ==== =====================================================
+
 Every partition output comes straight from a flop, and every input from the
-spine is registered before any logic. Each spine-to-partition path therefore
-has a flop at each end, and its budget is split between the two levels.
+spine comes straight from a spine flop. Each spine-to-partition path
+therefore has a flop at each end, and its budget is split between the two
+levels.
 
 A spine register beside the partition's edge launches every spine-side input
 through at most 100 um of wire. At SS that is a clock-to-Q of 56 ps, a buffer
