@@ -316,8 +316,10 @@ be driven as the table below gives.
 ================= ========================================== ====================
 Pin               Function mode (``func``)                   Shift mode (``shift``)
 ================= ========================================== ====================
-``core_rst_n``    asynchronous, active low, at any time      held high
-``fabric_rst_n``  asynchronous, active low, at any time      held high
+``core_rst_n``    asynchronous, active low, at any time,     held high
+                  low for at least 2 ``core_clk`` cycles
+``fabric_rst_n``  asynchronous, active low, at any time,     held high
+                  low for at least 2 ``fabric_clk`` cycles
 ``scan_en``       tied low                                   high
 ``test_mode``     tied low                                   high
 ``core_clk``      1.0 GHz                                    100 MHz
@@ -333,24 +335,33 @@ and ``fabric_rst_n`` at 162.768 um (M7).
 ----------
 
 The Monocacy-LPM interface, section 2 (Clocks and resets), gives the reset
-rules. Each reset is synchronized to its own clock inside the block.
-Assertion takes effect at once, and release takes effect on the second edge
-of the clock after the pin rises. Either reset may be applied alone while
-the other domain runs. The core reset reaches the partitions through one
-register stage, so they see a synchronous reset.
+rules. Each reset is synchronized to its own clock by two flops inside the
+block, for assertion as well as release, so it reaches the logic and the
+outputs only on timed paths from that clock. The synchronized reset is
+asserted at edge E0, the second edge of the clock after the pin falls (the
+third when the fall is too close to the first edge), and released on the
+second or third edge after the pin rises. A reset takes effect only while its
+clock runs, and section 4.1 gives how long each pin must be low. Either reset
+may be applied alone while the other domain runs. The core reset reaches the
+partitions through one register stage, so they see a synchronous reset.
 
 The reset pins have no port budget. The block bounds the path from each
-reset pin to both stages of its own synchronizer to 1.0 ns
-(``set_max_delay -ignore_clock_latency``) with no hold check. In
+reset pin to the D pin of its synchronizer's first stage to one core period,
+1.0 ns (``set_max_delay -ignore_clock_latency``), with no hold check. In
 ``test_mode`` the synchronizers are bypassed and the pins reach the registers
 directly, which is why shift mode holds both resets high.
 
-After a reset the pins behave as follows (Monocacy-LPM interface, sections
-2.1 (Core reset alone) and 2.2 (Fabric reset alone)):
+At a reset the pins behave as follows (Monocacy-LPM interface, sections 2.1
+(Core reset alone) and 2.2 (Fabric reset alone)):
 
+* ``sw<n>_tlp_ready`` and ``ahb_hreadyout`` fall just after E0 of their own
+  reset, so a beat or AHB transfer at E0 is taken by logic that is not yet in
+  reset, and none is accepted from E1 until the reset ends;
+* the spine's core registers and the register file take their reset values
+  at E1, and the partitions theirs at E2;
 * ``sw<n>_credit_init`` falls at most 8 cycles after ``core_rst_n`` rises;
 * ``ahb_hreadyout`` rises on the second ``fabric_clk`` edge after
-  ``fabric_rst_n`` rises;
+  ``fabric_rst_n`` rises, or the third;
 * within 2 us of the end of a core reset, the core runs the values that a
   register read returns;
 * within 2 us of a fabric reset, the core runs the registers' reset values.
@@ -362,9 +373,8 @@ In shift mode ``scan_in[k]`` shifts to ``scan_out[k]`` on each edge of the
 chain's clock. Chains may invert, and ``scan_out`` is not used in function
 mode (Monocacy-LPM interface, section 7 (Scan)). ``flow/scan_stitch.tcl``
 cuts the placed flops of one clock domain into bands of equal length, so the
-chains of one domain differ by at most one flop. The reset synchronizers
-have no scan twin and stay off the chains. The chains are listed in the
-table below.
+chains of one domain differ by at most one flop. The chains are listed in
+the table below.
 
 ========= ============== ======================= =============================
 Chains    Clock          Through                 Flops a chain
@@ -705,8 +715,8 @@ management), gives the rules at ``up_``:
   after edge e + 5 at the latest, e being the edge at which any port's exit
   begins;
 * it stays high while any port's exit request is high and until
-  ``up_link_state`` is sampled at L0, and for at least one cycle for each
-  exit;
+  ``up_link_state`` is sampled at L0 at an edge after the one at which
+  ``up_exit_req`` rose, and for at least one cycle for each exit;
 * ``up_l1_req`` and ``up_exit_req`` come from one register and are never high
   together;
 * ``up_link_state`` carries the upstream link state coded as
@@ -742,38 +752,65 @@ The following were not measured, or not recorded in a run record:
   clock outside the standalone SDC headers;
 * peak current, the current of each bump and dynamic IR drop.
 
-9 Errata of release 1.0
-=======================
+9 Errata of earlier releases
+============================
 
-Release 1.0 has the two errata in the table below, which release 1.1 fixes
-by a functional ECO. The table gives what an integrator of release 1.0 must
-do to avoid each.
+Release 1.2 is a new layout built from the RTL with the three defects of
+release 1.1 mended, not an ECO on the release 1.1 databases. It fixes the
+errata of the earlier releases listed in the table below, which gives what
+an integrator of an older release must do to avoid each. In releases 1.0
+and 1.1, E0 is the first ``core_clk`` edge after ``core_rst_n`` falls. The
+spine's registers take their reset values at E0 and the partitions' at E1.
 
-======== ==================================== ====================================
-Erratum  Case in release 1.0                  What the integrator must do
-======== ==================================== ====================================
-F1       The configuration sender always      Software must not keep writing one
-         takes the lowest-numbered waiting    control register while it waits for
-         word (CTRL, then PCTRL, L0S and      another to take effect. Once the
-         LTRTH of ports 0 to 3). A register   control-register writes stop, every
-         written on every ``fabric_clk``      written value is in the core within
-         cycle holds back every               2 us.
-         higher-numbered one for as long as
-         those writes go on, so a written
-         value can miss the 2 us rule.
-F2       ``sw<n>_tlp_ready`` has a            The switch core must take a beat
-         synchronous reset. When              handed over at E0 as lost with the
-         ``core_rst_n`` falls shortly before  TLPs that the reset discards. The
-         a ``core_clk`` edge E0, ready is     credit reload while
-         still high at E0, so the switch core ``sw<n>_credit_init`` is high covers
-         can hand over a beat there, which    its credits, so nothing else is
-         the port discards.                   needed.
-======== ==================================== ====================================
+======== ========= ========================================== ==========================================
+Erratum  Releases  Case                                       What the integrator must do
+======== ========= ========================================== ==========================================
+F1       1.0       The configuration sender always takes the  Software must not keep writing one control
+                   lowest-numbered waiting word (CTRL, then   register while it waits for another to
+                   PCTRL, L0S and LTRTH of ports 0 to 3). A   take effect. Once the control-register
+                   register written on every ``fabric_clk``   writes stop, every written value is in the
+                   cycle holds back every higher-numbered one core within 2 us.
+                   for as long as those writes go on, so a
+                   written value can miss the 2 us rule.
+F2       1.0       ``sw<n>_tlp_ready`` has a synchronous      The switch core must take a beat handed
+                   reset. When ``core_rst_n`` falls shortly   over at E0 as lost with the TLPs that the
+                   before a ``core_clk`` edge E0, ready is    reset discards. The credit reload while
+                   still high at E0, so the switch core can   ``sw<n>_credit_init`` is high covers its
+                   hand over a beat there, which the port     credits, so nothing else is needed.
+                   discards.
+F4       1.0, 1.1  A port hangs after an accepted L1 request  When an accepted L1 entry ends in Recovery
+                   that the link leaves through Recovery. The instead of L1, the data-link layer must
+                   release hold after the accept ends only at drop ``dl<n>_link_up`` for at least one
+                   an L0 sample that follows an L1 sample, so cycle, which discards the TLPs that the
+                   the port starts no TLP and rejects every   port holds (Monocacy-LPM interface,
+                   later L1 request until ``dl<n>_link_up``   section 4.11).
+                   falls or the core domain is reset.
+F5       1.0, 1.1  ``up_exit_req`` drops after one cycle when The upstream port must take every rise of
+                   ``up_link_state`` is sampled at L0 on the  ``up_exit_req`` as a request to leave L1,
+                   edge at which ``up_exit_req`` rose, and    even when it falls again after one cycle.
+                   stays low while the upstream link goes on
+                   into L1.
+F6       1.0, 1.1  ``ahb_hreadyout`` in both releases, and    Assert ``core_rst_n`` only while every
+                   ``sw<n>_tlp_ready`` in release 1.1, are    ``sw<n>_tlp_valid`` is low and the switch
+                   gated by a synchronized reset whose flops  core takes no account of
+                   are cleared asynchronously, so they change ``sw<n>_tlp_ready``, or reset the switch
+                   between clock edges when a reset is        core with the core domain. Assert
+                   asserted. A beat can be handed over at an  ``fabric_rst_n`` only while no AHB
+                   edge at which the logic is already in      transfer to the block is under way, or
+                   reset, and ready can change inside the     reset the AHB master with it.
+                   setup and hold window of the switch core's
+                   flops, which is why F2 was not fully fixed
+                   by 1.1.
+======== ========= ========================================== ==========================================
 
-In both releases the ``dl<n>_`` outputs change one edge after
-``sw<n>_credit_init``, at E1, the second ``core_clk`` edge after
-``core_rst_n`` falls, because the partitions take the reset through a
-register in the spine. The data-link layer takes a beat at E1 like any
+No part of F2 remains in release 1.2. ``sw<n>_tlp_ready`` falls only on a
+timed path from the ``core_clk`` edge at which the synchronized reset is
+asserted, so the switch core and the port always agree on the last beat
+handed over. That beat is taken by logic that is not yet in reset and is
+discarded with the queued TLPs, whose credits the reload covers, and no beat
+is taken while the logic behind the port is in reset.
+
+In releases 1.0 and 1.1 the data-link layer takes a beat at E1 like any
 other, and it must discard a TLP that is still open after E1 when it samples
 ``dl<n>_tl_reset`` high. The Monocacy-LPM interface, section 2.1 (Core reset
-alone), gives the edge of each output.
+alone), gives the edge of each output in release 1.2.

@@ -42,10 +42,20 @@ scan_in[34:0]  in     Scan chain inputs.
 scan_out[34:0] out    Scan chain outputs.
 ============== ====== ========================================================
 
-Each reset is synchronized to its own clock inside the block. Assertion
-stops every transfer into the block at once, and the registered outputs take
-their reset values one or two edges later (section 2.1). Release takes effect
-on the second edge of the clock after the pin rises. The two resets are
+Each reset is synchronized to its own clock by two flops inside the block, for
+assertion as well as release, so a reset changes every output only after a
+clock edge. Let E0 be the edge at which the synchronized reset is asserted. It
+is the second edge of the clock after the pin falls, or the third when the
+fall is too close to the first edge for the first stage to take it. A transfer
+at E0 is taken by logic that is not yet in reset, and from E1 on no transfer
+is accepted (sections 2.1 and 2.2). Release takes effect in the same way on
+the second or third edge after the pin rises.
+
+A reset takes effect only while its clock runs. To be sure of a reset, a pin
+must be held low for at least two cycles of its running clock (2 ns for
+``core_rst_n``, 8 ns for ``fabric_rst_n``), which covers at least one rising
+edge with margin for the first stage. A shorter pulse either resets the
+domain for one or more whole cycles or not at all. The two resets are
 independent, and either may be applied alone while the other domain keeps
 running.
 
@@ -61,46 +71,35 @@ While the core domain is in reset, and in the first cycle after:
   ``dl<n>_l12_allow``, ``dl<n>_l1_accept`` and ``dl<n>_l1_reject`` are low);
 * ``up_l1_req`` and ``up_exit_req`` are low and ``up_ltr_valid`` is low.
 
-Let E0 be the first ``core_clk`` edge after ``core_rst_n`` falls. The outputs
-reach the values above at the edges given in the table below. The partitions
-take their reset through a register in the spine, so the data-link outputs
-follow one edge after the others.
+The outputs reach the values above at the edges given in the table below,
+counted from E0 of the core reset (section 2). The spine's registers take
+their reset values at E1. The partitions take the reset through a register
+in the spine, so their registers, and the data-link outputs, follow at E2.
 
 =================================================== ============== ==============
 Outputs                                             Change at      First sampled
                                                                    at reset value
 =================================================== ============== ==============
-``sw<n>_tlp_ready``                                 fall of        E0
-                                                    ``core_rst_n``
-``sw<n>_credit_init``, ``sw<n>_cr_hdr``,            E0             E1
+``sw<n>_tlp_ready``                                 just after E0  E1
+``sw<n>_credit_init``, ``sw<n>_cr_hdr``,            E1             E2
 ``sw<n>_cr_data``, ``sw<n>_np_discard``,
 ``up_l1_req``, ``up_exit_req``, ``up_ltr_valid``
-``dl<n>_tlp_valid``, ``dl<n>_tl_reset``,            E1             E2
+``dl<n>_tlp_valid``, ``dl<n>_tl_reset``,            E2             E3
 ``dl<n>_l0s_req``, ``dl<n>_exit_req``,
 ``dl<n>_l12_allow``, ``dl<n>_l1_accept``,
 ``dl<n>_l1_reject``
 =================================================== ============== ==============
 
-No beat is taken on ``sw<n>_`` from E0 until ``sw<n>_credit_init`` has
-fallen. Ready falls through the reset synchronizer and the spine's reset
-tree, at most 468 ps after ``core_rst_n`` at SS (270 ps at FF; runs 31
-and 38, timed with the flip-flops' clear arcs), so
-``core_rst_n`` must fall at least 0.5 ns before E0 for ready to be low at
-E0. A fall closer to E0 can leave ready high at E0, and the beat handed over
-there is then discarded as in release 1.0. The data-link layer can still take a beat at E1, which the port
-offered before its own reset, and it takes that beat like any other. A TLP
-that is still open after E1 is never finished, and the data-link layer must
-discard it when it samples ``dl<n>_tl_reset`` high. A power request or answer
-sampled at E1 also comes from before the reset, and the link going down
-overrides it.
+A beat handed over on ``sw<n>_`` at E0 is taken by logic that is not yet in
+reset, and is discarded with the queued TLPs. No beat is taken from E1 until
+``sw<n>_credit_init`` has fallen. The data-link layer can still take a beat
+at E2, which the port offered before its own reset, and it takes that beat
+like any other. A TLP that is still open after E2 is never finished, and the
+data-link layer must discard it when it samples ``dl<n>_tl_reset`` high. A
+power request or answer sampled at E2 also comes from before the reset, and
+the link going down overrides it.
 
-Note that in release 1.0 ``sw<n>_tlp_ready`` has a synchronous reset and is
-still high at E0, so the switch core can hand over a beat at E0 that the
-port discards (erratum F2). The TLP of that beat is lost with the queued
-TLPs, and the credit reload covers its credits. The other outputs of release
-1.0 follow the table above.
-
-Every TLP still queued after E1 is discarded. The switch core reloads its
+Every TLP still queued after E2 is discarded. The switch core reloads its
 counts of this port's credits (section 3.1) while ``sw<n>_credit_init`` is
 high. The block's counts of the link partner's credits restart at the reset,
 so the data-link layer must take the link down (``dl<n>_link_up`` low)
@@ -108,11 +107,11 @@ before ``dl<n>_tl_reset`` falls and initialize flow control again. The
 counts then start from zero at the next rise of ``dl<n>_link_up``.
 
 ``sw<n>_credit_init`` falls at most 8 cycles after ``core_rst_n`` rises, and
-``dl<n>_tl_reset`` falls two cycles before it.
-``sw<n>_tlp_ready`` is low in every cycle in which ``sw<n>_credit_init`` is
-high, and rises in the cycle after ``sw<n>_credit_init`` falls, or later. No
-beat is therefore taken before the switch core has reloaded its counts, and
-the first TLP after a reset is charged against the reloaded counts.
+``dl<n>_tl_reset`` falls two cycles before it. ``sw<n>_tlp_ready`` is low in
+every cycle in which ``sw<n>_credit_init`` is high, and rises in the cycle
+after ``sw<n>_credit_init`` falls, or later. No beat is therefore taken before
+the switch core has reloaded its counts, and the first TLP after a reset is
+charged against the reloaded counts.
 
 The switch core is not reset with the core domain, so it may go on with a
 TLP that the reset cut off and offer its remaining beats without ``sop``.
@@ -132,14 +131,26 @@ zero.
 2.2 Fabric reset alone
 ----------------------
 
-While the fabric domain is in reset, ``ahb_hreadyout`` is low and no AHB
-transfer is accepted. ``ahb_hreadyout`` rises on the second ``fabric_clk``
-edge after ``fabric_rst_n`` rises. Every register returns to its reset value,
-and the reset values are then transferred to the core domain within 2 us.
-Traffic and power management in the core domain go on without a break,
-running the configuration held before the reset until the reset values
-arrive. Status values read in the first 2 us after a fabric reset may be
-zero.
+``ahb_hreadyout`` falls just after E0 of the fabric reset (section 2), is
+first sampled low at E1, and rises again on the second ``fabric_clk`` edge
+after ``fabric_rst_n`` rises, or the third. The register file takes its reset
+values at E1. An AHB transfer that meets the reset ends as follows:
+
+* a transfer whose data phase ends at E0 or earlier completes normally, and
+  a value that it writes is replaced by the reset value at E1;
+* a transfer whose address phase is sampled at E0, or at a later edge before
+  ``ahb_hreadyout`` rises, is held with ``ahb_hreadyout`` low until the
+  reset ends and then completes with an OKAY response, and it writes nothing
+  and returns no valid read data;
+* an ERROR response still under way after E0 ends in the same way, with
+  ``ahb_hresp`` falling at E1.
+
+The AHB master need not be reset with the fabric domain. Every register
+returns to its reset value, and the reset values are then transferred to the
+core domain within 2 us. Traffic and power management in the core domain go on
+without a break, running the configuration held before the reset until the
+reset values arrive. Status values read in the first 2 us after a fabric reset
+may be zero.
 
 A reset of the sending domain in the middle of a configuration or status
 transfer loses no word and doubles none. A sender out of reset waits until its
@@ -169,7 +180,7 @@ Port                   Dir  Function
 sw<n>_tlp_valid        in   Beat valid.
 sw<n>_tlp_ready        out  Beat accepted. High whenever the port is out of
                             reset and ``sw<n>_credit_init`` is low. Falls
-                            with ``core_rst_n`` (section 2.1).
+                            just after E0 of a core reset (section 2.1).
 sw<n>_tlp_sop          in   First beat of a TLP (the header beat).
 sw<n>_tlp_eop          in   Last beat of a TLP.
 sw<n>_tlp_last_dw[1:0] in   On the last beat, the index of the last valid
@@ -223,7 +234,7 @@ with ``ORDER_ENTRIES`` = 32 as sized in the specification.
 Each port drives its data-link layer with a stream in the same format as
 ``sw<n>_``, and takes the link partner's credit limits, link state, power
 handshakes and LTR from it. A core reset reaches these outputs one edge
-later than the ``sw<n>_`` outputs (section 2.1).
+after ``sw<n>_credit_init`` (section 2.1).
 
 ======================= ==== =================================================
 Port                    Dir  Function
@@ -432,9 +443,10 @@ never stranded: it is sent before the link enters L1, or it raises the exit
 request once L1 is reached (section 4.7).
 
 After an accept the port starts no new TLP on ``dl<n>_`` until
-``dl<n>_pm_state`` has been sampled in L1 and then at L0, or until
-``dl<n>_link_up`` falls. A TLP that was already started is finished. TLPs
-that arrive in that time stay queued and wake the link as in section 4.7.
+``dl<n>_pm_state`` has been sampled out of L0 and L0s (L1, Recovery or any
+other state) and then at L0, or until ``dl<n>_link_up`` falls. A TLP that was
+already started is finished. TLPs that arrive in that time stay queued, and
+wake the link as in section 4.7 if it reaches L1.
 
 4.7 L1 exit
 -----------
@@ -474,24 +486,24 @@ A data-link layer that samples both high must act on the exit request.
 4.9 Upstream power management
 -----------------------------
 
-A port *sleeps* when ``dl<n>_link_up`` is low, or when its
-``dl<n>_pm_state`` is in L1 with its exit request low and no TLP queued.
-``up_l1_req`` is high while all four ports sleep and ``UP_L1_EN`` is set. It
-rises within 4 cycles after all four ports sleep, and falls within 5 cycles
-after any of these stops. A beat accepted on ``sw<n>_``, including one
-discarded for want of ``sop``, holds ``up_l1_req`` low for up to 2 cycles.
+A port *sleeps* when ``dl<n>_link_up`` is low, or when its ``dl<n>_pm_state``
+is in L1 with its exit request low and no TLP queued. ``up_l1_req`` asks for
+upstream L1 when all four ports sleep and ``UP_L1_EN`` is set. It rises within
+4 cycles after all four ports sleep, and falls within 5 cycles after any of
+these stops. A beat accepted on ``sw<n>_``, including one discarded for want
+of ``sop``, holds ``up_l1_req`` low for up to 2 cycles.
 
 A port's exit *begins* at the edge at which its ``dl<n>_exit_req`` rises, or
 at which its ``dl<n>_pm_state`` is first sampled out of L1 after being in L1.
 ``up_exit_req`` is high after edge e + 5 at the latest, where e is the edge at
-which any port's exit begins.
-It stays high while any port's exit request is high, and until
-``up_link_state`` is sampled at L0, and it is high for at least one cycle for
-each exit. It falls within 4 cycles once no port's exit request is high and
-``up_link_state`` has been sampled at L0. While ``up_exit_req`` is held,
-``up_l1_req`` stays low, even when all four ports sleep again.
-``up_l1_req`` and ``up_exit_req`` come from one register and are never high
-together, and ``up_l1_req`` falls no later than ``up_exit_req`` rises.
+which any port's exit begins. It stays high while any port's exit request is
+high, and until ``up_link_state`` is sampled at L0 at an edge after the one at
+which ``up_exit_req`` rose. It is high for at least one cycle for each exit,
+and falls within 4 cycles once no port's exit request is high and such a
+sample has been taken. While ``up_exit_req`` is held, ``up_l1_req`` stays low,
+even when all four ports sleep again. ``up_l1_req`` and ``up_exit_req`` come
+from one register and are never high together, and ``up_l1_req`` falls no
+later than ``up_exit_req`` rises.
 
 4.10 Latency tolerance
 ----------------------

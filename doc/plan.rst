@@ -163,11 +163,13 @@ The modes are ``func`` and ``shift``. Shift mode holds ``scan_en`` and
 ``scan_en``.
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous and active low. Each is
-synchronized in the spine, asserted at once and released on the second edge.
+synchronized in the spine by two flops, for assertion as well as release, so
+it reaches the logic and the outputs only on timed paths from its own clock.
 The core reset is distributed to the partitions through one register stage,
-so each partition sees a synchronous reset. All other flops use synchronous
-reset, because ASAP7 has no scan flop with an asynchronous reset. In
-``test_mode`` the synchronizers are bypassed.
+so each partition sees a synchronous reset. No flop has an asynchronous
+reset, because ASAP7 has no scan flop with one, and the synchronizers are
+scanned like every other flop. In ``test_mode`` the synchronizers are
+bypassed.
 
 4.1 Core reset alone
 --------------------
