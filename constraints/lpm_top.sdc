@@ -158,6 +158,10 @@ set core_reset_pins   [get_pins {u_core_reset.first_stage_reg/D}]
 set fabric_reset_pins [get_pins {u_fabric_reset.first_stage_reg/D}]
 
 if {$mode ne "shift"} {
+    # Each reset pin gets an arrival at its clock's edge, so that the bound
+    # below has a start
+    set_input_delay 0 -clock core_clk   [get_ports core_rst_n]
+    set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
     # core_rst_n is asynchronous and reaches the logic only through its
     # synchronizer, so its path to the first stage is bounded to one core
     # period in place of a budget
