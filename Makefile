@@ -252,10 +252,17 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/5_cts.odb $(TOP_DIR)/route.stamp
 	$(TOP_ENV) $(OR_RUN) flow/route_top.tcl > $(TOP_DIR)/6_route.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/6_route.log; exit 1; }
 
+# Hold and slew buffers on extracted parasitics, with their reroute
+$(TOP_DIR)/repair.stamp: FORCE
+	@$(STAMP) $@ flow/repair_top.sh flow/repair_top.tcl flow/access_retry.sh flow/eco_vt.tcl flow/detailed_route.tcl constraints/lpm_top.sdc $(FLOW_COMMON)
+
+$(TOP_DIR)/6_repair.odb: $(TOP_DIR)/6_route.odb $(TOP_DIR)/repair.stamp
+	$(TOP_ENV) OPENROAD=$(OPENROAD) bash flow/repair_top.sh
+
 $(TOP_DIR)/finish.stamp: FORCE
 	@$(STAMP) $@ flow/finish_top.tcl flow/fill.tcl flow/extract.tcl flow/area.tcl flow/htree_measure.tcl constraints/lpm_top.sdc $(FLOW_COMMON)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_route.odb $(TOP_DIR)/finish.stamp
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_repair.odb $(TOP_DIR)/finish.stamp
 	$(TOP_ENV) $(OR_RUN) flow/finish_top.tcl > $(TOP_DIR)/6_final.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/6_final.log; exit 1; }
 
@@ -275,6 +282,7 @@ $(TOP_DIR)/pins.txt: $(TOP_DIR)/6_final.odb $(TOP_DIR)/pins.stamp
 
 top-cts: $(TOP_DIR)/5_cts.odb
 top-route: $(TOP_DIR)/6_route.odb
+top-repair: $(TOP_DIR)/6_repair.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 

@@ -13,7 +13,7 @@ set sdc      [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$desig
 read_corner_liberty {ss ff} [dict create \
     ss $port_dir/lpm_port_slow.lib \
     ff $port_dir/lpm_port_fast.lib]
-read_db $out/6_route.odb
+read_db $out/6_repair.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
