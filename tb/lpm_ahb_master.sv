@@ -28,10 +28,14 @@ module lpm_ahb_master (
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam logic [2:0] WORD   = 3'b010;
 
-  longint cycle = 0;
-  int     reset_low_run = 0;
-  int     reset_high_run = 1000;
-  bit     error_first = 0;
+  longint  cycle = 0;
+  int      reset_low_run = 0;
+  int      reset_high_run = 1000;
+  int      reset_edge = 1000;
+  bit      error_first = 0;
+  bit      ready_steady = 0;
+  realtime last_edge = 0;
+  int      wait_states = 0;
 
   // single slave on the bus
   assign ahb_hready = ahb_hreadyout;
@@ -56,8 +60,14 @@ module lpm_ahb_master (
   // Reset and response checks
   // ==========================================================================
 
+  // Assertion goes through both synchronizer stages: counting the first edge
+  // that samples fabric_rst_n low as edge 1, hreadyout keeps its value at
+  // edges 1 and 2 and is low from edge 3.
   always @(posedge fabric_clk) begin
+    bit in_reset;
+
     cycle++;
+    last_edge = $realtime;
     if (fabric_rst_n !== 1'b1) begin
       reset_low_run++;
       reset_high_run = 0;
@@ -65,11 +75,20 @@ module lpm_ahb_master (
       reset_high_run++;
       reset_low_run = 0;
     end
+    if (reset_low_run == 1)
+      reset_edge = 1;
+    else if (reset_edge < 1000)
+      reset_edge++;
+    in_reset = reset_edge >= 3 && (reset_low_run > 0 || reset_high_run <= 2);
 
     if (checks_on) begin
-      if (reset_low_run >= 2 && ahb_hreadyout !== 1'b0)
+      if ((reset_edge == 1 || reset_edge == 2) && ready_steady && ahb_hreadyout !== 1'b1 &&
+          ahb_hresp !== 1'b1)
+        fail($sformatf("ahb_hreadyout low at edge %0d of a fabric reset, ahead of the synchronized reset",
+                       reset_edge));
+      if (in_reset && reset_low_run > 0 && ahb_hreadyout !== 1'b0)
         fail("ahb_hreadyout not low in fabric reset");
-      if (reset_high_run >= 1 && reset_high_run <= 2 && ahb_hreadyout !== 1'b0)
+      if (in_reset && reset_low_run == 0 && ahb_hreadyout !== 1'b0)
         fail("ahb_hreadyout rose before the second edge after fabric reset");
       if (reset_high_run == 3 && ahb_hreadyout !== 1'b1)
         fail("ahb_hreadyout not high after the second edge after fabric reset");
@@ -83,7 +102,14 @@ module lpm_ahb_master (
       end
     end
     error_first = (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1);
+    if (reset_low_run == 0 && reset_edge > 2)
+      ready_steady = checks_on && reset_high_run >= 3;
   end
+
+  always @(ahb_hreadyout)
+    if (checks_on && $realtime != last_edge)
+      fail($sformatf("ahb_hreadyout changed to %b at %0.3f ns, between fabric_clk edges (last edge %0.3f ns)",
+                     ahb_hreadyout, $realtime, last_edge));
 
   // ==========================================================================
   // Transfers
@@ -108,9 +134,16 @@ module lpm_ahb_master (
     ahb_hwdata = wdata;
   endtask
 
-  // End of a data phase: OKAY, or the two cycles of ERROR
+  // End of a data phase: OKAY, or the two cycles of ERROR. A fabric reset
+  // stretches a data phase that it meets; the checks above hold every other
+  // one to no wait state.
   task automatic data_phase_end(output logic [31:0] rdata, output bit error_response);
     @(posedge fabric_clk);
+    wait_states = 0;
+    while (ahb_hreadyout === 1'b0 && ahb_hresp !== 1'b1 && wait_states < 1000) begin
+      @(posedge fabric_clk);
+      wait_states++;
+    end
     rdata = ahb_hrdata;
     error_response = 0;
     if (ahb_hreadyout === 1'b1) begin
@@ -122,7 +155,7 @@ module lpm_ahb_master (
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
         fail("ERROR response not two cycles");
     end else begin
-      fail("transfer not completed in one cycle");
+      fail($sformatf("transfer not completed after %0d wait states", wait_states));
     end
   endtask
 

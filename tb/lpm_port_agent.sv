@@ -244,7 +244,15 @@ module lpm_port_agent
   int          last_low_run = 0;
   longint      release_sample = 0;
   bit          reset_window = 0;
+  bit          spine_window = 0;
   bit          tl_reset_fell = 0;
+  int          reset_edge = 1000;
+  bit          ready_steady = 0;
+  bit          ready_span = 0;
+  bit          init_seen = 0;
+  bit          init_prev = 0;
+  logic [15:0] lost_serial [$];
+  realtime     last_edge = 0;
 
   // power checks
   int          idle_run = 0;
@@ -574,8 +582,9 @@ module lpm_port_agent
   // Reset
   // ==========================================================================
 
-  // A header offered and not taken stays with the switch core across a
-  // reset when the test asks for it, and is offered again afterwards.
+  // With hold_offered the switch core goes on offering through a core reset,
+  // as one that is not reset with the block does. The model then follows
+  // one-beat TLPs only.
   function automatic bit holding();
     return hold_offered && drive_active && drive_beat == 0;
   endfunction
@@ -592,10 +601,18 @@ module lpm_port_agent
       if (reset_high_run == 2)
         release_sample = cycle;
     end
-    // Outputs show the reset state from the third edge after the pin falls:
-    // one edge for the spine's reset register, one for the partition flops.
-    reset_window = checks_on && (reset_low_run >= 3 ||
+    if (reset_low_run == 1)
+      reset_edge = 1;
+    else if (reset_edge < 1000)
+      reset_edge++;
+
+    // Assertion goes through both synchronizer stages. Counting the first
+    // edge that samples the pin low as edge 1, ready is low from edge 3, the
+    // spine's outputs are at their reset values from edge 4 and the
+    // partition's from edge 5.
+    reset_window = checks_on && (reset_low_run >= 5 ||
                    (reset_high_run >= 1 && reset_high_run <= 3 && last_low_run >= 4));
+    spine_window = checks_on && (reset_low_run >= 4 || reset_window);
 
     // Every queued TLP is discarded. A reset of one cycle resets the
     // partition too, so the model drops them at the first low sample.
@@ -624,11 +641,9 @@ module lpm_port_agent
     if (!checks_on)
       return;
 
+    if (spine_window && sw_credit_init !== 1'b1)
+      fail("sw_credit_init not high in reset");
     if (reset_window) begin
-      if (sw_tlp_ready !== 1'b0)
-        fail("sw_tlp_ready not low in reset");
-      if (sw_credit_init !== 1'b1)
-        fail("sw_credit_init not high in reset");
       if (dl_tl_reset !== 1'b1)
         fail("dl_tl_reset not high in reset");
       if (dl_tlp_valid !== 1'b0)
@@ -673,14 +688,78 @@ module lpm_port_agent
       fail("beat on the data-link stream while dl_tl_reset is high");
   endtask
 
+  // Ready keeps its value at edges 1 and 2 of a core reset, and is low from
+  // edge 3 until sw_credit_init has risen and fallen again
+  task automatic check_ready_in_reset();
+    bit ready;
+    ready = (sw_tlp_ready === 1'b1);
+    if (reset_edge == 3) begin
+      ready_span = 1;
+      init_seen = 0;
+    end
+    if (ready_span) begin
+      if (sw_credit_init === 1'b1)
+        init_seen = 1;
+      else if (init_seen)
+        ready_span = 0;
+    end
+
+    if (checks_on && (reset_edge == 1 || reset_edge == 2) && ready_steady && !ready)
+      fail($sformatf("sw_tlp_ready low at edge %0d of a core reset, ahead of the synchronized reset",
+                     reset_edge));
+    if (checks_on && ready_span && sw_tlp_ready !== 1'b0)
+      fail($sformatf("sw_tlp_ready %b at edge %0d of a core reset, before sw_credit_init fell",
+                     sw_tlp_ready, reset_edge));
+
+    // one reload for each reset
+    if (checks_on && sw_credit_init === 1'b1 && !init_prev && reset_edge > 4 && !ready_span)
+      fail($sformatf("sw_credit_init rose again %0d edges into a core reset, after it had fallen",
+                     reset_edge));
+    init_prev = (sw_credit_init === 1'b1);
+    if (reset_low_run == 0 && reset_edge > 2)
+      ready_steady = checks_on && !ready_span && reset_high_run >= 12 && ready;
+  endtask
+
+  // A TLP handed over at edge 1 or 2 of a core reset is discarded and never
+  // reaches the data-link stream, not even while the partition is going
+  // into reset
+  task automatic check_lost_tlps();
+    while (lost_serial.size() > 0 && 16'(serial_next - lost_serial[0]) > 16'd2048)
+      void'(lost_serial.pop_front());
+    if (!checks_on || dl_tlp_valid !== 1'b1 || dl_tlp_sop !== 1'b1)
+      return;
+    foreach (lost_serial[k])
+      if (dl_tlp_data[47:32] === lost_serial[k])
+        fail($sformatf("TLP %0h, handed over at the start of a core reset, sent on the data-link stream",
+                       lost_serial[k]));
+  endtask
+
+  always @(sw_tlp_ready)
+    if (checks_on && $realtime != last_edge)
+      fail($sformatf("sw_tlp_ready changed to %b at %0.3f ns, between core_clk edges (last edge %0.3f ns)",
+                     sw_tlp_ready, $realtime, last_edge));
+
   // ==========================================================================
   // Ingress and switch-core credits
   // ==========================================================================
 
   task automatic sample_ingress();
     sw_beat_taken = 0;
-    if (sw_tlp_valid !== 1'b1 || sw_tlp_ready !== 1'b1 || reset_low_run > 0)
+    if (sw_tlp_valid !== 1'b1 || sw_tlp_ready !== 1'b1)
       return;
+
+    // taken by logic that the reset reaches on the next edges
+    if (reset_low_run > 0 || reset_edge <= 2) begin
+      if (drive_active && !bus_stray) begin
+        if (drive_beat == 0)
+          lost_serial.push_back(tlp_serial[drive_slot]);
+        tlp_state[drive_slot] = ST_DISCARDED;
+        drive_beat++;
+        if (drive_beat == tlp_beats[drive_slot])
+          drive_active = 0;
+      end
+      return;
+    end
     beats_taken++;
 
     // a beat without sop outside a TLP: no row, no credit, no TLP
@@ -775,7 +854,7 @@ module lpm_port_agent
         fail("credit returned while sw_credit_init is high");
       hdr_returns = 0;
       data_returns = 0;
-      drive_uncommitted = drive_uncommitted || holding();
+      drive_uncommitted = drive_uncommitted || (drive_active && drive_beat == 0);
       np_pulse_ptr = class_tail[CLASS_NP];
       for (int c = 0; c < 3; c++) begin
         class_hdr_ptr[c] = class_tail[c];
@@ -1477,11 +1556,7 @@ module lpm_port_agent
     logic         eop;
     logic [1:0]   last_dw;
 
-    if (core_rst_n !== 1'b1 || reset_low_run > 0 || !checks_on) begin
-      if (holding()) begin
-        sw_tlp_valid <= 1'b0;
-        return;
-      end
+    if (!checks_on || (!hold_offered && (core_rst_n !== 1'b1 || reset_low_run > 0))) begin
       // The switch core is not reset with the block, so it may go on with
       // the TLP that the reset cut off, from the beat it had reached.
       if (resume_cut_tlp && drive_active && drive_beat > 0 && !orphan_active) begin
@@ -1549,10 +1624,13 @@ module lpm_port_agent
 
   always @(posedge core_clk) begin
     cycle++;
+    last_edge = $realtime;
     if (cycle == 1)
       random_state = 32'h2545_F491 ^ (32'(PORT) << 24) ^ seed;
 
     sample_reset();
+    check_ready_in_reset();
+    check_lost_tlps();
     sample_link();
     sample_ingress();
     sample_credits();

@@ -355,7 +355,9 @@ module lpm_spine_monitor
       reset_low_run = 0;
       reset_high_run++;
     end
-    reset_window = (reset_low_run >= 2) ||
+    // The spine's registers take their reset values at the third edge that
+    // samples core_rst_n low, through both synchronizer stages.
+    reset_window = (reset_low_run >= 4) ||
                    (reset_high_run >= 1 && reset_high_run <= 3 && last_low_run >= 4);
 
     // the previous edge, now that the agents have counted it

@@ -2489,7 +2489,9 @@ module lpm_tb;
           fabric_rst_n = 1;
         end
         begin
-          @(posedge fabric_clk);
+          do
+            @(posedge fabric_clk);
+          while (ahb_hreadyout !== 1'b0);
           ahb.transfer(port_reg(0, REG_PCTRL), 1'b0, 3'd2, 32'h0, data, error_response);
         end
       join
@@ -2520,6 +2522,79 @@ module lpm_tb;
       reg_write(port_reg(0, REG_PCTRL), 32'h2);
       wait_settled();
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Fabric reset at phases of the clock, with a transfer at E0
+  // --------------------------------------------------------------------------
+
+  // fabric_rst_n falls at six phases of the fabric_clk period while the
+  // ports carry traffic. A transfer's address phase is taken at the second
+  // edge that samples the pin low (E0), before the synchronized reset
+  // reaches the register file. Its data phase is stretched through the
+  // reset and ends OKAY in the first cycle of ahb_hreadyout: a write is
+  // lost, and a read returns the register's reset value.
+  task automatic test_fabric_reset_phases();
+    real lead [6];
+    real fabric_period;
+
+    lead = '{0.1, 0.2, 0.45, 1.0, 2.0, 3.5};
+    fabric_period = 2.0 * fabric_half_ns;
+    for (int phase = 0; phase < 6; phase++) begin
+      logic [11:0] address;
+      logic [31:0] data;
+      bit          write;
+      bit          error_response;
+      bit          taken;
+
+      write = (phase % 2 == 0);
+      address = port_reg(phase % 4, write ? REG_L0S : REG_LTRTH);
+      reg_write(address, 32'h0000_0123 + phase);
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < 12; k++)
+          send_random(p);
+      wait_cycles(40);
+
+      @(posedge fabric_clk);
+      #(fabric_period - lead[phase]);
+      fabric_rst_n = 0;
+      unsettle();
+      taken = 0;
+      fork
+        begin
+          @(posedge fabric_clk);
+          ahb.transfer(address, write, 3'd2, 32'h0000_0ABC, data, error_response);
+        end
+        begin
+          repeat (2) @(posedge fabric_clk);
+          taken = (ahb_hsel === 1'b1 && ahb_hready === 1'b1 && ahb_htrans[1] === 1'b1);
+          repeat (3) @(posedge fabric_clk);
+          @(negedge fabric_clk);
+          fabric_rst_n = 1;
+        end
+      join
+      shadow_reset();
+      unsettle();
+
+      if (!taken) begin
+        fail($sformatf("fabric reset %0.2f ns before an edge: address phase not taken at E0",
+                       lead[phase]));
+        continue;
+      end
+      if (error_response)
+        fail($sformatf("fabric reset %0.2f ns before an edge: ERROR on the transfer at E0",
+                       lead[phase]));
+      else if (ahb.wait_states == 0)
+        fail($sformatf("fabric reset %0.2f ns before an edge: transfer at E0 ended with no wait state",
+                       lead[phase]));
+      if (write)
+        reg_check(address, reg_reset(address));
+      else if (data !== reg_reset(address))
+        fail($sformatf("fabric reset %0.2f ns before an edge: read at E0 returned %08h, expected the reset value %08h",
+                       lead[phase], data, reg_reset(address)));
+    end
+    wait_settled();
+    drain("fabric reset phases", 8000);
   endtask
 
   // ==========================================================================
@@ -3090,71 +3165,74 @@ module lpm_tb;
   endtask
 
   // ==========================================================================
-  // reset_at_edge: core reset just before an edge that offers beats
+  // reset_at_edge: core reset at phases of the clock, beats offered throughout
   // ==========================================================================
 
-  int reset_handshakes [4];
-
-  always @(posedge core_clk)
-    for (int p = 0; p < 4; p++)
-      if (core_rst_n === 1'b0 && sw_tlp_valid[p] === 1'b1 && sw_tlp_ready[p] === 1'b1)
-        reset_handshakes[p]++;
-
-  // Every port offers one-beat TLPs back to back. core_rst_n falls a tenth
-  // of a cycle before an edge at which each port has a header offered with
-  // sw_tlp_ready high. No beat may pass at that edge, and the switch core
-  // offers the held header again after the reset.
+  // The switch core offers one-beat TLPs back to back and is not reset, so
+  // every sw<n>_tlp_valid is high across the reset. core_rst_n falls at
+  // eight phases of the core_clk period, in mid-traffic with TLPs queued and
+  // partner credits partly used. The agents check sw<n>_tlp_ready at every
+  // edge of each reset and that no TLP handed over at edges 1 and 2 is ever
+  // sent. Here every port must hand a beat over at edge 2 (E0), and after
+  // each reset the header credits returned must be those of the TLPs taken
+  // after it.
   task automatic test_reset_at_edge();
-    int in_base [4];
-    int waited;
-    bit offered;
+    real lead [8];
+    int  in_base [4];
+    int  e0_beats [4];
 
+    lead = '{0.1, 0.2, 0.45, 0.05, 0.3, 0.6, 0.8, 0.95};
     bring_up();
-    for (int p = 0; p < 4; p++) begin
-      hold_offered[p] = 1;
-      reset_handshakes[p] = 0;
-      for (int k = 0; k < 60; k++)
-        send(p, (k % 3 == 0) ? K_MSG : (k % 3 == 1) ? K_MRD : K_CPL, 0);
-    end
+    for (int p = 0; p < 4; p++)
+      e0_beats[p] = 0;
 
-    // an edge with every port offering and ready
-    waited = 0;
-    do begin
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int p = 0; p < 4; p++) begin
+        hold_offered[p] = 1;
+        partner_window(p, 6, 40, 3);
+        ready_percent[p] = 60;
+        for (int k = 0; k < 24; k++)
+          send(p, (k % 3 == 0) ? K_MSG : (k % 3 == 1) ? K_MRD : K_CPL, 0);
+      end
+      wait_cycles(12);
+
+      @(posedge core_clk);
+      #((1.0 - lead[phase]) * period_ns);
+      core_rst_n = 0;
+      for (int edge_index = 1; edge_index <= 6; edge_index++) begin
+        @(posedge core_clk);
+        for (int p = 0; p < 4; p++) begin
+          if (edge_index <= 2 && sw_tlp_valid[p] !== 1'b1)
+            fail($sformatf("reset %0.2f ns before an edge: sw%0d_tlp_valid low at edge %0d",
+                           lead[phase] * period_ns, p, edge_index));
+          if (edge_index == 2 && sw_tlp_valid[p] === 1'b1 && sw_tlp_ready[p] === 1'b1)
+            e0_beats[p]++;
+        end
+      end
       @(negedge core_clk);
-      waited++;
-      offered = 1;
       for (int p = 0; p < 4; p++)
-        if (sw_tlp_valid[p] !== 1'b1 || sw_tlp_ready[p] !== 1'b1)
-          offered = 0;
-    end while (!offered && waited < 200);
-    if (!offered)
-      fail("reset at an edge: no edge with every port offering a beat");
+        in_base[p] = tlp_in[p];
+      unsettle();
+      #(period_ns / 4.0);
+      core_rst_n = 1;
 
-    #(0.4 * period_ns);
-    core_rst_n = 0;
-    #(0.05 * period_ns);
-    for (int p = 0; p < 4; p++)
-      if (sw_tlp_ready[p] !== 1'b0)
-        fail($sformatf("reset at an edge: sw%0d_tlp_ready high at the edge after core_rst_n fell",
-                       p));
-    wait_cycles(8);
-    for (int p = 0; p < 4; p++)
-      in_base[p] = tlp_in[p];
-    unsettle();
-    #(period_ns / 4.0);
-    core_rst_n = 1;
-
-    drain("reset at an edge");
-    for (int p = 0; p < 4; p++) begin
-      if (reset_handshakes[p] != 0)
-        fail($sformatf("reset at an edge: port %0d took %0d beats with core_rst_n low", p,
-                       reset_handshakes[p]));
-      if (tlp_in[p] == in_base[p])
-        fail($sformatf("reset at an edge: port %0d took nothing after the reset", p));
-      hold_offered[p] = 0;
+      drain($sformatf("reset %0.2f ns before an edge", lead[phase] * period_ns));
+      for (int p = 0; p < 4; p++)
+        if (hdr_returns[p] != tlp_in[p] - in_base[p] || data_returns[p] != 0)
+          fail($sformatf("reset %0.2f ns before an edge: port %0d returned %0d header and %0d data credits for %0d TLPs taken after it",
+                         lead[phase] * period_ns, p, hdr_returns[p], data_returns[p],
+                         tlp_in[p] - in_base[p]));
     end
-    $display("reset at an edge: %0d %0d %0d %0d beats taken in reset, held headers sent after it",
-             reset_handshakes[0], reset_handshakes[1], reset_handshakes[2], reset_handshakes[3]);
+
+    for (int p = 0; p < 4; p++) begin
+      hold_offered[p] = 0;
+      partner_defaults(p);
+      if (e0_beats[p] == 0)
+        fail($sformatf("reset at an edge: port %0d took no beat at E0 in any phase", p));
+    end
+    $display("reset at an edge: %0d %0d %0d %0d beats taken at E0 in 8 phases, none sent",
+             e0_beats[0], e0_beats[1], e0_beats[2], e0_beats[3]);
+    wait_links("reset at an edge");
   endtask
 
   // ==========================================================================
@@ -3237,6 +3315,7 @@ module lpm_tb;
       end
       "fabric_reset": begin
         test_fabric_reset();
+        test_fabric_reset_phases();
         test_short_resets();
       end
       "link_down": begin
