@@ -215,6 +215,7 @@ module lpm_port_agent
   int          train_timer = 0;
   int          entry_timer = 0;
   bit          entry_pending = 0;
+  bit          entry_to_recovery = 0;
   bit          exit_armed = 0;
   int          exit_timer = 0;
   int          recovery_timer = 0;
@@ -235,7 +236,7 @@ module lpm_port_agent
   bit          cond_true  [8];
   bit          cond_false [8][4];
   bit          no_new_tlp = 0;
-  bit          seen_l1_after_accept = 0;
+  bit          left_l0_after_accept = 0;
   longint      accept_sample = 0;
 
   // reset tracking
@@ -362,6 +363,11 @@ module lpm_port_agent
 
   function automatic void partner_wake();
     wake_request = 1;
+  endfunction
+
+  // The next L1 entry after an accept goes to Recovery and back to L0
+  function automatic void recover_entry();
+    entry_to_recovery = 1;
   endfunction
 
   // The test drives dl_pm_state and dl_tlp_ready itself, for transitions
@@ -1027,7 +1033,8 @@ module lpm_port_agent
         fail($sformatf("TLP %0h released before its last beat was accepted", serial));
       check_order(slot);
       if (no_new_tlp && cycle > accept_sample + 4)
-        fail($sformatf("TLP %0h started after an L1 accept, before L1 and L0", serial));
+        fail($sformatf("TLP %0h started after an L1 accept, before the link left L0 and returned",
+                       serial));
       if (dl_link_up !== 1'b1 && cycle > link_fall_sample + 4)
         fail($sformatf("TLP %0h started while the link is down", serial));
       eg_active = 1;
@@ -1264,7 +1271,7 @@ module lpm_port_agent
         entry_pending = (lt_state == LT_L0 || lt_state == LT_L0S);
         entry_timer = l1_entry_delay;
         no_new_tlp = 1;
-        seen_l1_after_accept = 0;
+        left_l0_after_accept = 0;
         accept_sample = cycle;
       end
       if (reject && !accept)
@@ -1286,11 +1293,12 @@ module lpm_port_agent
     out_of_l1_run = in_l1 ? 0 : out_of_l1_run + 1;
     in_l1_run = in_l1 ? in_l1_run + 1 : 0;
 
-    // release of the L1 block on new TLPs
+    // release of the L1 block on new TLPs: any state but L0 and L0s is a
+    // leave, so an entry that ends in Recovery releases it as L1 does
     if (no_new_tlp) begin
-      if (in_l1)
-        seen_l1_after_accept = 1;
-      if ((seen_l1_after_accept && dl_pm_state == 3'd0) || dl_link_up !== 1'b1)
+      if (dl_link_up === 1'b1 && dl_pm_state != 3'd0 && dl_pm_state != 3'd1)
+        left_l0_after_accept = 1;
+      if ((left_l0_after_accept && dl_pm_state == 3'd0) || dl_link_up !== 1'b1)
         no_new_tlp = 0;
     end
 
@@ -1384,6 +1392,11 @@ module lpm_port_agent
           if (entry_pending && !egress_mid) begin
             if (entry_timer > 0) begin
               entry_timer--;
+            end else if (entry_to_recovery) begin
+              lt_state = LT_RECOVERY;
+              recovery_timer = 3;
+              entry_pending = 0;
+              entry_to_recovery = 0;
             end else begin
               lt_state = LT_L1;
               l1_code = random_below(2) ? 3'd3 : 3'd2;

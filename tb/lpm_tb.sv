@@ -670,6 +670,15 @@ module lpm_tb;
     endcase
   endfunction
 
+  function automatic void recover_entry(input int port);
+    case (port)
+      0:       g_port[0].agent.recover_entry();
+      1:       g_port[1].agent.recover_entry();
+      2:       g_port[2].agent.recover_entry();
+      default: g_port[3].agent.recover_entry();
+    endcase
+  endfunction
+
   function automatic void script_link(input int port, input logic [2:0] code, input bit ready);
     case (port)
       0:       g_port[0].agent.script_link(code, ready);
@@ -1662,6 +1671,9 @@ module lpm_tb;
       l1_entry_delay[p] = 6;
     all_awake("held in egress");
 
+    entry_to_recovery(25);
+    entry_to_recovery(6);
+
     // all four asleep, then a TLP for one port
     up_exit_delay = 12;
     wait_cycles(20);
@@ -1712,6 +1724,90 @@ module lpm_tb;
     $display("FIGURE l1_exit_cycles %0d", max_exit_latency());
     $display("FIGURE upstream_exit_cycles %0d", up_exit_worst);
     print_counts();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // L1 entry that the link leaves through Recovery
+  // --------------------------------------------------------------------------
+
+  // Every port's L1 request is accepted, and the link goes to Recovery for
+  // four cycles and back to L0 instead of entering L1. A posted write with
+  // one payload beat arrives arrive cycles after the request. The port must
+  // send it once the link is back in L0, within RECOVERY_SEND_BOUND cycles
+  // of the later of the TLP's header beat on sw<n>_ and the first L0
+  // sample after Recovery. With nothing holding it, the last beat is taken
+  // 11 cycles after the header beat.
+  localparam int RECOVERY_SEND_BOUND = 24;
+
+  task automatic entry_to_recovery(input int arrive);
+    int  accept_base [4];
+    int  in_base [4];
+    int  out_base [4];
+    int  taken [4];
+    int  back_in_l0 [4];
+    int  sent [4];
+    bit  recovery_seen [4];
+    bit  l1_seen [4];
+
+    all_awake("entry ending in Recovery");
+    wait_cycles(8);
+    for (int p = 0; p < 4; p++) begin
+      accept_base[p] = l1_accepts[p];
+      in_base[p] = tlp_in[p];
+      out_base[p] = tlp_out[p];
+      taken[p] = -1;
+      back_in_l0[p] = -1;
+      sent[p] = -1;
+      recovery_seen[p] = 0;
+      l1_seen[p] = 0;
+      l1_entry_delay[p] = 1 + p;
+      recover_entry(p);
+      request_l1(p);
+    end
+
+    for (int step = 0; step < arrive + 200; step++) begin
+      if (step == arrive)
+        for (int p = 0; p < 4; p++)
+          send(p, K_MWR, 1 + p, 0, 0, ID_A);
+      wait_cycles(1);
+      for (int p = 0; p < 4; p++) begin
+        if (dl_pm_state[p] == 3'd5)
+          recovery_seen[p] = 1;
+        if (in_l1(p))
+          l1_seen[p] = 1;
+        if (recovery_seen[p] && back_in_l0[p] < 0 && dl_pm_state[p] == 3'd0)
+          back_in_l0[p] = step;
+        if (taken[p] < 0 && tlp_in[p] != in_base[p])
+          taken[p] = step;
+        if (sent[p] < 0 && tlp_out[p] != out_base[p])
+          sent[p] = step;
+      end
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      int origin;
+      origin = (taken[p] > back_in_l0[p]) ? taken[p] : back_in_l0[p];
+      if (l1_accepts[p] != accept_base[p] + 1 || l1_seen[p] || back_in_l0[p] < 0 || taken[p] < 0)
+        fail($sformatf("entry ending in Recovery, TLP at %0d: port %0d not accepted, through Recovery to L0 without L1 and given its TLP (accepts %0d, L1 %b, L0 at %0d, TLP at %0d)",
+                       arrive, p, l1_accepts[p] - accept_base[p], l1_seen[p], back_in_l0[p],
+                       taken[p]));
+      else if (sent[p] < 0 || sent[p] - origin > RECOVERY_SEND_BOUND)
+        fail($sformatf("entry ending in Recovery, TLP at %0d: port %0d TLP not sent within %0d cycles (taken at %0d, L0 at %0d, sent at %0d)",
+                       arrive, p, RECOVERY_SEND_BOUND, taken[p], back_in_l0[p], sent[p]));
+      else
+        $display("entry ending in Recovery, TLP at %0d: port %0d sent its TLP %0d cycles after L0 and its arrival",
+                 arrive, p, sent[p] - origin);
+      l1_entry_delay[p] = 6;
+
+      // only a link down frees a port that holds the TLP
+      if (sent[p] < 0)
+        retrain(p);
+    end
+    drain($sformatf("entry ending in Recovery, TLP at %0d", arrive), 600);
+
+    // and the next request is accepted
+    all_to_l1("after an entry ending in Recovery");
+    wake_all("after an entry ending in Recovery");
   endtask
 
   function automatic int max_exit_latency();
