@@ -99,6 +99,7 @@ module lpm_spine_monitor
   int         up_state = 0;
   int         up_timer = 0;
   int         up_l1_run = 0;
+  bit         enter_request = 0;
 
   initial begin
     for (int n = 0; n < 4; n++) begin
@@ -125,6 +126,12 @@ module lpm_spine_monitor
     errors++;
     if (errors <= 12)
       $display("ERROR spine cycle %0d: %s", cycle - 1, what);
+  endfunction
+
+  // The upstream link enters L1 at the next edge, whether up_l1_req is high
+  // or not
+  function automatic void enter_l1();
+    enter_request = 1;
   endfunction
 
   function automatic bit pm_in_l1(input logic link, input logic [2:0] code);
@@ -317,7 +324,7 @@ module lpm_spine_monitor
     up_l1_run = (up_l1_req === 1'b1) ? up_l1_run + 1 : 0;
     case (up_state)
       0: begin
-        if (up_sleep_enable && up_l1_run >= 4)
+        if ((up_sleep_enable && up_l1_run >= 4) || enter_request)
           up_state = 2;
       end
       2: begin
@@ -333,6 +340,7 @@ module lpm_spine_monitor
           up_state = 0;
       end
     endcase
+    enter_request = 0;
     if (!checks_on)
       up_state = 0;
     up_link_state <= 3'(up_state);

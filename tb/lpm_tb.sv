@@ -1692,6 +1692,9 @@ module lpm_tb;
     wait_cycles(60);
     wake_all("endpoint exit");
 
+    for (int offset = -7; offset <= 2; offset++)
+      upstream_entry_at(offset);
+
     // a port with the link down sleeps too
     link_enable[3] = 0;
     for (int p = 0; p < 3; p++) begin
@@ -1808,6 +1811,80 @@ module lpm_tb;
     // and the next request is accepted
     all_to_l1("after an entry ending in Recovery");
     wake_all("after an entry ending in Recovery");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Upstream L1 entry around a port's exit
+  // --------------------------------------------------------------------------
+
+  function automatic string edge_text(input int offset);
+    return (offset < 0) ? $sformatf("%0d", offset) : $sformatf("+%0d", offset);
+  endfunction
+
+  // Every port in L1 with nothing queued and up_l1_req high. A port's
+  // partner leaves L1 for Recovery, first sampled at edge x-4, which brings
+  // up_exit_req high at edge x. The upstream link enters L1 so that
+  // up_link_state is first sampled at L1.0 at edge x + offset. up_exit_req
+  // must stay high until up_link_state is sampled at L0 at an edge after
+  // the one at which up_exit_req rose.
+  task automatic upstream_entry_at(input int offset);
+    int port;
+    int step_out;
+    int step_entry;
+    int rise;
+    bit high;
+    bit l0_seen;
+    int waited;
+
+    port = (offset + 7) % 4;
+    up_sleep_enable = 0;
+    waited = 0;
+    while (up_link_state != 3'd0 && waited < 100) begin
+      wait_cycles(1);
+      waited++;
+    end
+    all_to_l1("upstream entry sweep");
+    wait_cycles(12);
+    if (up_l1_req !== 1'b1 || up_link_state != 3'd0)
+      fail($sformatf("upstream entry at x%s: up_l1_req %b, up_link_state %0d before the exit",
+                     edge_text(offset), up_l1_req, up_link_state));
+
+    // pins as the next edge samples them
+    step_out = -100;
+    step_entry = -100;
+    rise = -100;
+    high = 0;
+    l0_seen = 0;
+    for (int step = -8; step <= 40; step++) begin
+      if (step == 0)
+        partner_wake(port);
+      if (step == 4 + offset)
+        spine.enter_l1();
+      wait_cycles(1);
+      if (step_out == -100 && !in_l1(port))
+        step_out = step;
+      if (step_entry == -100 && up_link_state == 3'd2)
+        step_entry = step;
+      if (up_exit_req === 1'b1 && !high) begin
+        rise = step;
+        l0_seen = 0;
+      end
+      if (up_exit_req === 1'b1 && up_link_state == 3'd0)
+        l0_seen = 1;
+      if (up_exit_req !== 1'b1 && high && !l0_seen)
+        fail($sformatf("upstream entry at x%s: up_exit_req high at edges x%s to x%s, fell with no L0 sample of up_link_state",
+                       edge_text(offset), edge_text(rise - step_out - 4),
+                       edge_text(step - 1 - step_out - 4)));
+      high = (up_exit_req === 1'b1);
+    end
+    if (step_entry - step_out - 4 != offset)
+      fail($sformatf("upstream entry at x%s: placed at x%s (port %0d out of L1 at step %0d, upstream L1 at step %0d)",
+                     edge_text(offset), edge_text(step_entry - step_out - 4), port, step_out, step_entry));
+    if (rise - step_out != 4)
+      fail($sformatf("upstream entry at x%s: up_exit_req first sampled high %0d edges after port %0d left L1, expected 4",
+                     edge_text(offset), rise - step_out, port));
+    wake_all("upstream entry sweep");
+    up_sleep_enable = 1;
   endtask
 
   function automatic int max_exit_latency();
