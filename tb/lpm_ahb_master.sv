@@ -32,6 +32,7 @@ module lpm_ahb_master (
   int      reset_low_run = 0;
   int      reset_high_run = 1000;
   int      reset_edge = 1000;
+  int      pulse_edges = 1000;
   bit      error_first = 0;
   bit      ready_steady = 0;
   realtime last_edge = 0;
@@ -65,6 +66,7 @@ module lpm_ahb_master (
   // edges 1 and 2 and is low from edge 3.
   always @(posedge fabric_clk) begin
     bit in_reset;
+    int late;
 
     cycle++;
     last_edge = $realtime;
@@ -79,7 +81,13 @@ module lpm_ahb_master (
       reset_edge = 1;
     else if (reset_edge < 1000)
       reset_edge++;
-    in_reset = reset_edge >= 3 && (reset_low_run > 0 || reset_high_run <= 2);
+    if (reset_low_run > 0)
+      pulse_edges = reset_low_run;
+
+    // A pin seen low at one edge only is held in reset for a second cycle,
+    // so its release comes one edge later
+    late = (pulse_edges == 1) ? 1 : 0;
+    in_reset = reset_edge >= 3 && (reset_low_run > 0 || reset_high_run <= 2 + late);
 
     if (checks_on) begin
       if ((reset_edge == 1 || reset_edge == 2) && ready_steady && ahb_hreadyout !== 1'b1 &&
@@ -90,9 +98,9 @@ module lpm_ahb_master (
         fail("ahb_hreadyout not low in fabric reset");
       if (in_reset && reset_low_run == 0 && ahb_hreadyout !== 1'b0)
         fail("ahb_hreadyout rose before the second edge after fabric reset");
-      if (reset_high_run == 3 && ahb_hreadyout !== 1'b1)
+      if (reset_high_run == 3 + late && ahb_hreadyout !== 1'b1)
         fail("ahb_hreadyout not high after the second edge after fabric reset");
-      if (reset_high_run >= 3) begin
+      if (reset_high_run >= 3 + late) begin
         if ($isunknown({ahb_hreadyout, ahb_hresp}))
           fail("ahb_hreadyout or ahb_hresp unknown");
         if (ahb_hreadyout !== 1'b1 && ahb_hresp !== 1'b1)
@@ -103,7 +111,7 @@ module lpm_ahb_master (
     end
     error_first = (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1);
     if (reset_low_run == 0 && reset_edge > 2)
-      ready_steady = checks_on && reset_high_run >= 3;
+      ready_steady = checks_on && reset_high_run >= 3 + late;
   end
 
   always @(ahb_hreadyout)
