@@ -55,7 +55,8 @@ A reset takes effect only while its clock runs. To be sure of a reset, a pin
 must be held low for at least two cycles of its running clock (2 ns for
 ``core_rst_n``, 8 ns for ``fabric_rst_n``), which covers at least one rising
 edge with margin for the first stage. A shorter pulse either resets the
-domain for one or more whole cycles or not at all. The two resets are
+domain or not. A pin seen low at one edge only resets the domain for two
+cycles, and release then comes one edge later than above. The two resets are
 independent, and either may be applied alone while the other domain keeps
 running.
 

@@ -56,4 +56,10 @@ No. Level and netlist    Stage      WNS (ps) TNS (ps)   Hold (ps) GR overflow DR
 39  lpm_port, release    sign-off   +23.5    0          +3.1      0           0       4,405    release_1_1.rst
 40  lpm_top, release     sign-off   +65.2    0          +4.2      0           0       2,122    release_1_1.rst
 41  lpm_top, ECO 1.1     sign-off   +35.8    0          +4.3                  0       2,139    release_1_1.rst
+42  lpm_port, 1.2 RTL    sign-off   +50.4    0          +0.8      0           0       4,374    release_1_2.rst
+43  lpm_top, 1.2 RTL     sign-off   +77.7    0          -2.5      0           0       2,091    release_1_2.rst
+44  lpm_top, 1.2 repair  sign-off   +77.7    0          +5.3      0           0       2,091    release_1_2.rst
+45  lpm_port, release    sign-off   +50.4    0          +0.8      0           0       4,374    release_1_2.rst
+46  lpm_top, release     sign-off   +77.7    0          +5.3      0           0       2,091    release_1_2.rst
+47  lpm_top, reset hold  sign-off   +61.5    0          +5.8      0           0       2,090    release_1_2.rst
 === ==================== ========== ======== ========== ========= =========== ======= ======== =======================

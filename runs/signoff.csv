@@ -17,19 +17,19 @@ lpm_port,wire_length_um,233620
 lpm_top,bench_egress_gbps,127.89
 lpm_top,bench_l1_exit_cycles,2
 lpm_top,bench_upstream_exit_cycles,3
-lpm_top,cell_area_um2,2091.43
+lpm_top,cell_area_um2,2090.31
 lpm_top,core_area_um2,54722
 lpm_top,die_area_um2,55420.2
 lpm_top,excepted_endpoints,252
 lpm_top,exceptions,22
-lpm_top,hold_slack_ns,0.005323
+lpm_top,hold_slack_ns,0.005837
 lpm_top,max_delays_ns,1
 lpm_top,period_ns,1
-lpm_top,power_mw,117.146
-lpm_top,setup_slack_ns,0.07765
-lpm_top,synth_cells,10558
-lpm_top,timed_endpoints,14195
-lpm_top,wire_length_um,159613
+lpm_top,power_mw,117.128
+lpm_top,setup_slack_ns,0.061523
+lpm_top,synth_cells,10456
+lpm_top,timed_endpoints,14211
+lpm_top,wire_length_um,158582
 lpm_top-eco1,bench_egress_gbps,127.89
 lpm_top-eco1,bench_l1_exit_cycles,2
 lpm_top-eco1,bench_upstream_exit_cycles,3

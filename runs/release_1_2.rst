@@ -1,0 +1,146 @@
+.. ===========================================================================
+.. release_1_2.rst
+.. Release 1.2: new layout from the mended RTL
+.. ===========================================================================
+
+============================================
+Release 1.2: new layout from the mended RTL
+============================================
+
+Release 1.2 is a new layout of both levels, built from ``rtl/`` with the
+release 1.1 changes folded in (the configuration sender's round-robin pick
+and the gated ``sw<n>_tlp_ready``) and three defects of release 1.1 mended.
+The release 1.1 ECO is no longer built; its patches and scripts run at
+commit ecff24d.
+
+========================= ===================================================
+Defect                    Change
+========================= ===================================================
+Hang after an L1 entry    ``lpm_power`` ends the release hold at the first L0
+that ends in Recovery     sample after any sample out of L0 and L0s
+                          (``hold_left_l0``)
+``up_exit_req`` dropped   ``lpm_upstream`` ends the exit only on an L0 sample
+after one cycle           taken after the exit rose (``exit_seen``)
+Ready and hreadyout       ``lpm_reset_sync`` synchronizes assertion as well as
+between clock edges       release, and holds a reset seen at one edge only for
+                          a second cycle
+========================= ===================================================
+
+1 Constraints and flow
+======================
+
+Each reset pin now reaches only the D pin of its synchronizer's first
+stage. The exception bounds that path to 1.0 ns with no hold check, and the
+pin takes an input delay of 0 against its own clock so that the bound has a
+start: without it the flow's ``check_setup`` after global placement stopped
+on both first stages as unconstrained. The synchronizers are ordinary scan
+flops, and ``flow/scan_swap.tcl`` stops on any flop without a scan twin.
+
+The first top route (run 43) read hold +4.7 ps at FF after repair on
+global-route parasitics and -2.4 ps once extracted:
+
+.. code-block:: text
+
+   sw0_tlp_data[10] (in)                          0.2260
+   input1481/Y (BUFx2_ASAP7_75t_R)                0.2471
+   u_spine0.capture_data[10]_reg/D                0.2598   arrival
+   library hold time                              0.2623   required
+   slack (VIOLATED)                              -0.0025
+
+Sign-off also found the two pins of the reset synchronizers' test bypass at
+410 ps of slew at SS: ``test_mode`` is under case analysis in the flow, so
+it gets no port buffer, and the scanned synchronizers were placed 100 um
+from the pin. ``flow/repair_top.tcl`` is a new stage between route and
+finish. On the route stage's extraction, with the spine trim applied, it
+puts a BUFx2 in front of every endpoint under 5 ps of hold at FF and a BUFx4
+at the driver or port of every net within 20 ps of the slew limit at SS,
+legalizes only those buffers and reroutes their nets.
+
+2 Runs
+======
+
+Runs 42 to 44 were made in a working clone. Runs 45 and 46 are one ``make
+signoff THREADS=8`` from a fresh clone of 45beed5 with an empty build
+folder; their partition and top DEFs are byte-identical to those of runs
+42 and 44. Run 47 is the top built again after the one-edge reset hold was
+added to the synchronizer, in a copy of the run 45 and 46 build folder with
+that change applied before it was committed as d3dff05; the partition is
+not affected and stands as run 45.
+
+====================== ========== ========== ========== ========== ==========
+Figure                 Release    Run 45     Run 44     Run 46     Run 47
+                       1.1        partition  top        top        top
+====================== ========== ========== ========== ========== ==========
+Setup at SS            +35.8      +50.4      +77.7      +77.7      +61.5
+Hold at FF             +4.3       +0.8       +5.3       +5.3       +5.8 
+Repair buffers         none       none       6          6          7
+Router violations      0          0          0          0          0
+====================== ========== ========== ========== ========== ==========
+
+The own checks of runs 45 and 46 passed: the four-state reset check, scan
+shift through 8 partition chains and 35 top chains (23,659 flops, the
+synchronizers now on chains 32 to 34), flat timing (func +35.9 ps SS, +3.0
+ps FF hold), SLVT share (11.41% assembled), floorplan (76 checks) and the
+clock figures (insertion 449.0 and 261.9 ps, skew 64.0 and 37.6 ps, tap
+spread 1.4 and 1.3 ps, SS and FF). ``make handoff RUN=46`` wrote 39 files
+with every standalone SDC check passing. On run 47 the same own checks
+passed: scan shift through 35 chains (23,663 flops), flat timing (func
++34.4 ps SS, +3.0 ps FF hold), SLVT share 11.27% assembled, and the clock
+figures (insertion 455.2 and 265.4 ps, skew 65.7 and 39.0 ps, tap spread
+3.0 and 2.6 ps). ``signoff`` gave SIGNOFF OPEN at both levels on d3dff05
+(25 checks passed at each), with only the bench's fabric_reset run and the
+checks that it stops open. No hand-off was made from run 47.
+
+3 Bench
+=======
+
+Each defect has a test that failed on the RTL before the mends (1a81771)
+and passes after them:
+
+* ``entry_to_recovery`` (power run): an accepted L1 request, four cycles of
+  Recovery and back to L0, then a one-beat posted write. Before:
+  ``TLP not sent within 24 cycles (taken at 26, L0 at 9, sent at -1)`` on
+  all four ports. After: sent in 11 cycles.
+* ``upstream_entry_at`` (power run): the upstream link enters L1 at offsets
+  -7 to +2 around a port's exit. Before: fails at x+0, ``up_exit_req high
+  at edges x+0 to x+0, fell with no L0 sample of up_link_state``. After:
+  passes at all ten offsets.
+* Checks in the port agent and the bus monitor that ``sw<n>_tlp_ready`` and
+  ``ahb_hreadyout`` change only at an edge of their own clock, with
+  ``test_reset_at_edge`` (core_reset run, eight phases of the pin's fall)
+  and ``test_fabric_reset_phases`` (fabric_reset run, six phases). Before:
+  ``sw_tlp_ready changed to 0 at 2336.350 ns, between core_clk edges``.
+  After: passes, with a beat taken at E0 on every port in 8 of 8 phases.
+
+The release 1.1 test that dropped ``core_rst_n`` 0.1 cycle before an edge
+and required ready low at that edge assumed an asynchronous assertion. It
+now checks that ready stays high through E0 and that the beat taken there
+is discarded with the queued TLPs.
+
+The fabric_reset run fails, and is listed in ``signoff/pending``. Its
+short-reset test first failed on one-cycle core resets: with assertion
+synchronized, a pin seen low at one edge only gave a one-cycle reset, and
+the spine left reset at the edge at which the partitions took theirs
+(``sw_credit_init rose again 7 edges into a core reset``). The
+synchronizer now holds such a reset for a second cycle (run 47). The run
+then fails later in the same test, after a two-cycle core reset at cycle
+68,852: port 2 holds a completion and sends nothing for 2,237 cycles while
+the link is up in L0 and the bench's credit model shows credit. The cause
+was not found. With the run failing, mutants and coverage are not judged
+by ``signoff``. On a scratch copy of the bench that left out the one-cycle
+core resets, before the hold was added, the top's draw was 29 of 30 (20 of
+20 in control logic), the partition's 30 of 30 and 20 of 20, and coverage
+100% of lines and 99.7% of branches; these figures are not a sign-off.
+
+4 Not checked or open
+=====================
+
+* The fabric_reset failure above, and with it mutants, coverage and
+  gate-level simulation at both levels. Neither level is signed off.
+* Hold at FF is thin in the partition (+0.8 ps) and flat (+3.0 ps).
+* The data-link layer taking beats at the edges after E0 is not exercised,
+  because the bench's link partner drops the link at the first reset
+  sample.
+* An ERROR response under way when the register file is reset ends early,
+  with ``ahb_hresp`` falling at E1.
+* Run 47 was built in a copied build folder, not from a clean checkout.
