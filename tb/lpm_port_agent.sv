@@ -272,6 +272,7 @@ module lpm_port_agent
   int          credit_init_low_run = 0;
 
   int          egress_idle_run = 0;
+  longint      rows_read_cycle = -100000;
   int          l0_run = 0;
   longint      last_limit_change = 0;
   bit          idle_reported = 0;
@@ -1089,11 +1090,22 @@ module lpm_port_agent
   // grant, leave room for the pick pipeline. With the stream running and
   // credits well ahead, a head that has been free to go for twelve cycles
   // must fill the very next cycle.
+  //
+  // A TLP picked while the link was down has its rows read and dropped at
+  // one row a cycle (interface, section 4.11), and that reading may go on
+  // after the link has come up. The egress is busy until the last row of a
+  // picked TLP has been read, and the ten cycles count from then.
   task automatic check_egress_busy();
     bit found [3];
     bit waited;
     bit steady;
 
+    for (int i = order_head; i < order_tail; i++) begin
+      int slot;
+      slot = order_list[i % SLOTS];
+      if (tlp_state[slot] == ST_QUEUED && tlp_hdr_back[slot] >= 0 && tlp_all_back[slot] < 0)
+        rows_read_cycle = cycle;
+    end
     egress_idle_run = (dl_tlp_valid === 1'b1) ? 0 : egress_idle_run + 1;
     l0_run = (dl_link_up === 1'b1 && dl_pm_state == 3'd0) ? l0_run + 1 : 0;
     waited = (egress_idle_run >= 10 && cycle >= last_limit_change + 10);
@@ -1101,7 +1113,7 @@ module lpm_port_agent
     ready_run = (dl_tlp_ready === 1'b1) ? ready_run + 1 : 0;
     if (!checks_on || reset_window || reset_low_run > 0 || reset_high_run < 40 ||
         eg_active || l0_run < 10 || no_new_tlp || cycle < link_rise_sample + 10 ||
-        !(waited || steady)) begin
+        cycle < rows_read_cycle + 10 || !(waited || steady)) begin
       idle_reported = idle_reported && egress_idle_run >= 1;
       return;
     end
