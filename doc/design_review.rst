@@ -20,8 +20,8 @@ that covers it, with the directed case inside that run in parentheses.
 ===== ============================================ ========= ============================================ ==============================
 No.   Failing case                                 Severity  Fix                                          Covered by
 ===== ============================================ ========= ============================================ ==============================
-R1    One NP header credit, two eligible reads: the serious   Two credit bits per class registered a cycle test=credits, test=ordering;
-      second is picked on an eligibility bit                 ahead (head, head and next); after a pick of  pick model
+R1    One NP header credit, two eligible reads:    serious   Two credit bits per class registered a cycle test=credits, test=ordering;
+      the second is picked on an eligibility bit             ahead (head, head and next); after a pick of pick model
       registered before the first pick, so a TLP             the class the second bit is used
       goes out with no credit
 R2    Posted slot 5 released on the edge that an   serious   A tag written in the cycle that releases     test=ordering, test=random;

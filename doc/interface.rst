@@ -341,15 +341,15 @@ The header beat's DW0 holds Fmt in bits 31:29, Type in bits 28:24, Attr[2]
 of DW1 hold the requester ID of a request and the completer ID of a
 completion. The class is taken from Type as in the table below.
 
-=================================== =========== =================
-Type                                Examples    Class
-=================================== =========== =================
-00000 with Fmt[1] = 1               MWr         posted
-10xxx (any Fmt)                     Msg, MsgD   posted
-01010, 01011                        Cpl, CplD   completion
-any other                           MRd, IO,    non-posted
-                                    Cfg, AtomicOp
-=================================== =========== =================
+=================================== ================ =================
+Type                                Examples         Class
+=================================== ================ =================
+00000 with Fmt[1] = 1               MWr              posted
+10xxx (any Fmt)                     Msg, MsgD        posted
+01010, 01011                        Cpl, CplD        completion
+any other                           MRd, IO, Cfg,    non-posted
+                                    AtomicOp
+=================================== ================ =================
 
 A port holds three queues, one per class, each first in, first out. The
 posted queue holds up to 64 TLPs with 2 KB of payload. The non-posted queue
