@@ -2324,6 +2324,7 @@ module lpm_tb;
         send(p, K_CPL, 0);
     drain("status");
     test_config_stream();
+    test_single_writes();
     print_counts();
   endtask
 
@@ -2496,6 +2497,116 @@ module lpm_tb;
       if (reg_kind(12'(address)) == REG_CONTROL)
         reg_write(12'(address), reg_reset(12'(address)));
     shadow_reset();
+    wait_settled();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // One control register written on an idle register file
+  // --------------------------------------------------------------------------
+
+  // up_l1_req for CTRL, dl<n>_l0s_req for PCTRL of port n
+  function automatic logic written_pin(input int port);
+    return (port < 0) ? up_l1_req : dl_l0s_req[port];
+  endfunction
+
+  function automatic string word_name(input int port);
+    return (port < 0) ? "CTRL" : $sformatf("PCTRL%0d", port);
+  endfunction
+
+  // With no other word waiting, the written word waits at most for the word
+  // already in flight (8 fabric cycles, request to request). Its core copy is
+  // then updated within 1 ns and three core cycles of its own request. The
+  // pins add the port's PCTRL cycle and 4 cycles for dl<n>_l0s_req, or 5
+  // cycles for up_l1_req, and the bench samples half a cycle later. At
+  // 250 MHz and 1.0 GHz this is 32 + 4 + 5.5 = 41.5 ns, against 420 ns with
+  // every word waiting.
+  function automatic real single_write_bound();
+    return 8.0 * 2.0 * fabric_half_ns + 4.0 * period_ns + 5.5 * period_ns;
+  endfunction
+
+  task automatic single_write(input int port, output real latency);
+    logic [11:0] address;
+    realtime     written;
+    realtime     seen;
+    real         timeout;
+
+    latency = 0;
+    address = (port < 0) ? REG_CTRL : port_reg(port, REG_PCTRL);
+    if (written_pin(port) !== 1'b1) begin
+      fail($sformatf("single write: %s pin not high before the write", word_name(port)));
+      return;
+    end
+
+    // enable bit cleared
+    reg_write(address, (port < 0) ? 32'h0 : 32'h2);
+    written = $realtime;
+    seen = 0;
+    while (seen == 0 && $realtime < written + 600.0) begin
+      @(negedge core_clk);
+      if (written_pin(port) === 1'b0)
+        seen = $realtime;
+    end
+    if (seen == 0) begin
+      fail($sformatf("single write: %s written at %0t not in effect after 600 ns",
+                     word_name(port), written));
+      return;
+    end
+    if (seen - written > single_write_bound())
+      fail($sformatf("single write: %s written at %0t in effect %0.1f ns later, bound %0.1f ns on an idle register file",
+                     word_name(port), written, seen - written, single_write_bound()));
+    latency = seen - written;
+
+    // enable bit set again, within the general bound
+    reg_write(address, reg_reset(address));
+    written = $realtime;
+    timeout = 420.0 + ((port < 0) ? 10.0 : real'(cfg_l0s_idle[port] + 10)) * period_ns;
+    while (written_pin(port) !== 1'b1) begin
+      @(negedge core_clk);
+      if ($realtime > written + timeout) begin
+        fail($sformatf("single write: %s pin not high again %0.0f ns after the enable was written",
+                       word_name(port), timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_single_writes();
+    real worst [5];
+    real latency;
+    int  gap;
+
+    cfg_held = 1;
+    unsettle();
+    for (int k = 0; k < 5; k++)
+      worst[k] = 0;
+    gap = 0;
+
+    // PCTRL of each port, twice, with the port idle in L0s
+    for (int round = 0; round < 2; round++)
+      for (int p = 0; p < 4; p++) begin
+        wait_cycles(60 + 23 * (gap % 7));
+        gap++;
+        single_write(p, latency);
+        if (latency > worst[p + 1])
+          worst[p + 1] = latency;
+      end
+
+    // CTRL, three times, with every port in L1
+    all_to_l1("single writes");
+    wait_cycles(20);
+    for (int k = 0; k < 3; k++) begin
+      wait_cycles(60 + 23 * (gap % 7));
+      gap++;
+      single_write(-1, latency);
+      if (latency > worst[0])
+        worst[0] = latency;
+    end
+    wake_all("single writes");
+
+    $display("single writes: worst %0.1f ns CTRL, %0.1f %0.1f %0.1f %0.1f ns PCTRL0 to 3 (bound %0.1f ns)",
+             worst[0], worst[1], worst[2], worst[3], worst[4], single_write_bound());
+    cfg_held = 0;
+    unsettle();
     wait_settled();
   endtask
 
