@@ -19,14 +19,13 @@ eight SRAMs) is placed four times as two mirrored pairs on either side of a
 spine 60.024 um wide. Signals are routed on M2 to M7, and M8 and M9 carry
 power.
 
-Release 1.2 is not signed off: both levels give SIGNOFF OPEN, with the
-bench's fabric_reset run failing (``signoff/pending``). Its layout is one
-``make signoff`` from a clean checkout of 45beed5, runs 45 (partition) and 46
-(top). Run 47 built the top again after the reset synchronizer was made to
-hold a reset seen at one edge only for a second cycle. The top figures in
-these notes are those of run 46, and run 47's are in the run record
-(``runs/release_1_2.rst``). Figures that rest on the SRAMs' typical-only
-view or on their estimated power are estimates, as section 8 lists.
+Release 1.2 is signed off. Its layout is one ``make signoff`` from a clean
+checkout of ba5b73c, runs 48 (partition) and 49 (top). The sign-off steps ran
+on 3aa3504, which leaves the RTL, constraints and flow of ba5b73c unchanged.
+Both levels give SIGNOFF PASS, and every one of the project's own checks
+passes. The figures in these notes are those of runs 48 and 49. Figures that
+rest on the SRAMs' typical-only view or on their estimated power are
+estimates, as section 8 lists.
 
 2 Hand-off views
 ================
@@ -37,9 +36,9 @@ view or on their estimated power are estimates, as section 8 lists.
 ``make handoff RUN=N``, run after ``make signoff``, writes the views below
 into ``build/handoff/`` from the final databases of both levels. It starts no
 flow stage. ``MANIFEST.tsv`` records the SHA-256 of every file with the
-commit and the run number N. A hand-off was made from run 46 (``make handoff
-RUN=46``): 39 files, every standalone SDC file passing its check. None was
-made from run 47.
+commit and the run number N. The release hand-off was made from run 49
+(``make handoff RUN=49``). Its manifest lists 39 files, and all eight
+standalone SDC files pass their checks (four of four at each level).
 
 =================================== ================================================ =======
 File                                Content                                          Corner
@@ -94,8 +93,9 @@ FF     ``*_fast.lib``, ``*_ff.*``    0.77 V  0 C         setup and hold sign-off
 
 The SRAMs have a single Liberty view, at TT (0.70 V, 25 C). It stands in at
 every corner with a 10% derate on their cell delays (0.90 early, 1.10 late),
-beside the 5% derate on every other cell and net. No timing was signed off
-at TT.
+beside the 5% derate on every other cell and net. Sign-off also times both
+modes at TT, where runs 48 and 49 have no violation, but the specification
+sets its timing targets at SS and FF.
 
 The kit has one set of extraction rules, so the parasitics belong to no
 corner. ``lpm_top_ss.spef`` and ``lpm_top_ff.spef`` are one extraction
@@ -137,15 +137,16 @@ with the partition's own constraints, timed in the same session.
 ---------------
 
 Flat timing reads both levels' netlists and parasitics with the clocks
-propagated. Runs 45 and 46 gave the worst slacks below (``runs/flat_paths.txt``).
+propagated. Runs 48 and 49 gave the worst slacks below (``flat/excerpt.txt``
+of the hand-off).
 
 ====== ====== ========== =========
 Mode   Corner Setup (ps) Hold (ps)
 ====== ====== ========== =========
-func   SS     +35.9      +16.4
-func   FF     +262.0     +3.0
-shift  SS     +742.7     +28.7
-shift  FF     +873.7     +7.6
+func   SS     +34.4      +16.4
+func   FF     +239.1     +3.0
+shift  SS     +720.7     +28.2
+shift  FF     +864.1     +7.6
 ====== ====== ========== =========
 
 Note that the Liberty models see only paths that cross the block's pins. A
@@ -196,18 +197,20 @@ insertion less the skew.
 ================================= ========== ============ ========== =======
 Figure                            SS         FF           Limit      Run
 ================================= ========== ============ ========== =======
-Insertion, pin to any register    449.0 ps   261.9 ps     595 ps     46
-Earliest register arrival         385.0 ps   224.3 ps                46
-Skew across the hierarchy         64.0 ps    37.6 ps      100 ps     46
-Tap arrival spread                1.4 ps     1.3 ps       20 ps      46
-Port-register skew (sign-off)     4.2 ps     2.7 ps       50 ps      46
+Insertion, pin to any register    455.2 ps   265.4 ps     595 ps     49
+Earliest register arrival         389.5 ps   226.4 ps                49
+Skew across the hierarchy         65.7 ps    39.0 ps      100 ps     49
+Tap arrival spread                3.0 ps     2.6 ps       20 ps      49
+Port-register skew (sign-off)     5.0 ps     4.1 ps       50 ps      49
 ================================= ========== ============ ========== =======
 
-Hold buffers take 6.0% of the top's cell area (run 46) and 4.9% of the
-partition's (run 45), against the specification's limit of under 10%. The
-chip must balance its own clock against these arrivals at each corner. The port budgets of section 7.1 count from the mean register
-arrival, which the header of each standalone SDC file gives for its corner.
-No run record holds the mean, and no clock figure was measured at TT.
+Hold buffers take 6.2% of the top's cell area (run 49) and 4.9% of the
+partition's (run 48), against the specification's limit of under 10%. The
+chip must balance its own clock against these arrivals at each corner. The
+port budgets of section 7.1 count from the mean register arrival, which the
+header of each standalone SDC file gives for its corner. No run record holds
+the mean. At TT the clock was measured only by the sign-off command's own
+checks (clock slew and port-register skew).
 
 3.3 H-tree
 ----------
@@ -223,14 +226,14 @@ resizes or buffers them. The segments are given in the table below.
 Net                    Driver              Layer Shape                                      Loads
 ====================== =================== ===== ========================================== ========================
 ``core_clk``           chip                M7    north from the pin to the root, 85.39 um   ``htree_root``
-                                                 of M7 routed (run 46)
+                                                 of M7 routed (run 49)
 ``core_clk_root``      ``htree_root``      M6    bar west and east from the spine centre,   ``htree_edge_west``,
-                                                 53.33 um of M6 routed (run 46)             ``htree_edge_east``,
+                                                 53.66 um of M6 routed (run 49)             ``htree_edge_east``,
                                                                                             ``htree_spine``
 ``core_clk_west``      ``htree_edge_west`` M7    branch north and south at x = 133.84 um,   ``htree_tap_0``,
-                                                 86.72 um of M7 routed (run 46)             ``htree_tap_1``
+                                                 86.72 um of M7 routed (run 49)             ``htree_tap_1``
 ``core_clk_east``      ``htree_edge_east`` M7    branch north and south at x = 189.39 um,   ``htree_tap_2``,
-                                                 86.72 um of M7 routed (run 46)             ``htree_tap_3``
+                                                 86.72 um of M7 routed (run 49)             ``htree_tap_3``
 ``core_clk_tap_<n>``   ``htree_tap_<n>``         from the tap buffer across the partition   ``u_port<n>/core_clk``
                                                  halo to the partition's M4 clock pin
 ``core_clk_spine``     ``htree_spine``           delay stages, then the spine's own tree    spine registers
@@ -242,7 +245,7 @@ west buffers are mirrored, so each branch has the same pin order as its
 twin. The taps are the partitions' clock pins, each at the middle of its
 copy's spine-side edge, and each tap buffer stands on its branch track at the
 height of its tap. The table below gives them (pin positions from the
-committed pin orders, branch tracks from run 46).
+committed pin orders, branch tracks from run 49).
 
 === ============= ============ ============ ====================
 Tap Copy          Pin x (um)   Pin y (um)   Tap buffer x (um)
@@ -259,9 +262,9 @@ stock builder (root ``BUFx12_ASAP7_75t_L``, buffers ``BUFx4``, ``BUFx8`` and
 ``BUFx12`` in LVT). Stages are added until the spine registers meet the
 partition registers at FF, where hold is decided, and the last stage is
 sized to the smallest remaining error. After routing, the stages are trimmed
-by threshold voltage alone on extracted parasitics. In run 46 six
-stages left the spine registers 2.5 ps after the partition registers at SS
-and 5.2 ps before them at FF. The route report of each top run
+by threshold voltage alone on extracted parasitics. In run 49 six
+stages left the spine registers 4.5 ps after the partition registers at SS
+and 6.2 ps before them at FF. The route report of each top run
 (``build/lpm_top/6_route_report.txt``) lists the routed length of every tree
 net by layer and the delay stages chosen.
 
@@ -374,15 +377,15 @@ the table below.
 ========= ============== ======================= =============================
 Chains    Clock          Through                 Flops a chain
 ========= ============== ======================= =============================
-0 to 7    ``core_clk``   ``u_port0``             655 or 656 (run 45)
-8 to 15   ``core_clk``   ``u_port1``             655 or 656 (run 45)
-16 to 23  ``core_clk``   ``u_port2``             655 or 656 (run 45)
-24 to 31  ``core_clk``   ``u_port3``             655 or 656 (run 45)
-32, 33    ``core_clk``   spine, core domain      1,028 (run 46)
-34        ``fabric_clk`` spine, fabric domain    631 (run 46)
+0 to 7    ``core_clk``   ``u_port0``             655 or 656 (run 48)
+8 to 15   ``core_clk``   ``u_port1``             655 or 656 (run 48)
+16 to 23  ``core_clk``   ``u_port2``             655 or 656 (run 48)
+24 to 31  ``core_clk``   ``u_port3``             655 or 656 (run 48)
+32, 33    ``core_clk``   spine, core domain      1,029 (run 49)
+34        ``fabric_clk`` spine, fabric domain    633 (run 49)
 ========= ============== ======================= =============================
 
-In runs 45 and 46 the scan shift simulation passed through all 35 chains
+In runs 48 and 49 the scan shift simulation passed through all 35 chains
 with every flop on a chain and no unknown bit.
 
 ``scan_in[0:34]`` and ``scan_out[0:34]`` stand on the spine's north edge from
@@ -398,7 +401,7 @@ x = 133.072 to 155.340 um, alternating between M7 and M5. Each has a budget of
 The committed pin orders list every pin of each level as
 ``flow/handoff_pins.tcl`` writes it from the level's final database.
 ``make handoff`` copies the ones that the build wrote, and sign-off holds the
-committed copies equal to them. Runs 45 and 46 built pin orders equal to
+committed copies equal to them. Runs 48 and 49 built pin orders equal to
 the committed copies.
 
 Each file opens with the die size. Its first table lists the level's own
@@ -518,8 +521,8 @@ positions, because the IR-drop figures assume them.
 6.3 Current
 -----------
 
-The block draws 117.1 mW at TT on the testbench's workload run (run 46),
-with each copy of the partition counted at its own 26.87 mW (run 45). At the
+The block draws 117.1 mW at TT on the testbench's workload run (run 49),
+with each copy of the partition counted at its own 26.87 mW (run 48). At the
 TT supply of 0.70 V that is about 167 mA into VDD and out of VSS, or about
 5.2 mA a bump on average. Of the total, 51.2 mW is the specification's SRAM
 estimate (2.0 mW for each of the 16 ``fakeregfile_128x64`` and 1.2 mW for
@@ -535,9 +538,9 @@ at the top, because the drops of the two levels add. The drops measured on
 the estimated power are given in the table below, at TT.
 
 ====== ================== ================== ======= =============
-Rail   Partition (run 45) Top (run 46)       Sum     Limit
+Rail   Partition (run 48) Top (run 49)       Sum     Limit
 ====== ================== ================== ======= =============
-VDD    0.366% (2.6 mV)    1.643% (11.5 mV)   2.009%  3%
+VDD    0.365% (2.6 mV)    1.641% (11.5 mV)   2.006%  3%
 VSS    0.450% (3.2 mV)    1.943% (13.6 mV)   2.393%  3%
 ====== ================== ================== ======= =============
 
@@ -547,7 +550,7 @@ The partition's worst points are at ``clkbuf_sram_7`` (VDD) and
 drop in the chip's package and bumps, ahead of the feed points, is outside
 the block's analysis and must be budgeted by the chip in addition to the
 block's 3%. The block's timing was signed off at the corner supplies of
-section 2.2 with no derate for supply drop. Runs 45 and 46 left 0.99% (VDD)
+section 2.2 with no derate for supply drop. Runs 48 and 49 left 0.99% (VDD)
 and 0.61% (VSS) of the block's 3% unused.
 
 7 Interface rules
@@ -729,14 +732,14 @@ Figure                                    Rests on
 Setup and hold of paths through the       The SRAMs' typical-only view, derated 10%
 SRAMs at SS and FF: both levels' timing   at every corner
 models, the standalone SDC checks and the
-flat timing (runs 45 and 46)
+flat timing (runs 48 and 49)
 Clock arrivals inside the partitions      The SRAM clock-pin load of the typical view
-(run 46)
-Power, 117.1 mW (run 46) and 26.87 mW a   The specification's SRAM power of 2.0 mW
-partition (run 45)                        and 1.2 mW a macro, with the kit's
+(run 49)
+Power, 117.1 mW (run 49) and 26.87 mW a   The specification's SRAM power of 2.0 mW
+partition (run 48)                        and 1.2 mW a macro, with the kit's
                                           placeholder internal power removed
-Current, 167 mA a rail (from run 46)      The same power estimate
-Static IR drop (runs 45 and 46)           The same power estimate
+Current, 167 mA a rail (from run 49)      The same power estimate
+Static IR drop (runs 48 and 49)           The same power estimate
 ========================================= ===========================================
 
 The following were not measured, or not recorded in a run record:
