@@ -138,7 +138,7 @@ with the partition's own constraints, timed in the same session.
 
 Flat timing reads both levels' netlists and parasitics with the clocks
 propagated. Runs 48 and 49 gave the worst slacks below (``flat/excerpt.txt``
-of the hand-off).
+of the hand-off, committed as ``runs/flat_paths.txt``).
 
 ====== ====== ========== =========
 Mode   Corner Setup (ps) Hold (ps)

@@ -62,4 +62,6 @@ No. Level and netlist    Stage      WNS (ps) TNS (ps)   Hold (ps) GR overflow DR
 45  lpm_port, release    sign-off   +50.4    0          +0.8      0           0       4,374    release_1_2.rst
 46  lpm_top, release     sign-off   +77.7    0          +5.3      0           0       2,091    release_1_2.rst
 47  lpm_top, reset hold  sign-off   +61.5    0          +5.8      0           0       2,090    release_1_2.rst
+48  lpm_port, release    sign-off   +50.4    0          +0.8      0           0       4,374    release_1_2.rst
+49  lpm_top, release     sign-off   +61.5    0          +5.8      0           0       2,090    release_1_2.rst
 === ==================== ========== ======== ========== ========= =========== ======= ======== =======================

@@ -11,7 +11,8 @@ Release 1.2 is a new layout of both levels, built from ``rtl/`` with the
 release 1.1 changes folded in (the configuration sender's round-robin pick
 and the gated ``sw<n>_tlp_ready``) and three defects of release 1.1 mended.
 The release 1.1 ECO is no longer built; its patches and scripts run at
-commit ecff24d.
+commit ecff24d. Runs 48 (partition) and 49 (top) are the signed-off
+release: SIGNOFF PASS at both levels, with every own check passing.
 
 ========================= ===================================================
 Defect                    Change
@@ -67,15 +68,15 @@ added to the synchronizer, in a copy of the run 45 and 46 build folder with
 that change applied before it was committed as d3dff05; the partition is
 not affected and stands as run 45.
 
-====================== ========== ========== ========== ========== ==========
-Figure                 Release    Run 45     Run 44     Run 46     Run 47
-                       1.1        partition  top        top        top
-====================== ========== ========== ========== ========== ==========
-Setup at SS            +35.8      +50.4      +77.7      +77.7      +61.5
-Hold at FF             +4.3       +0.8       +5.3       +5.3       +5.8 
-Repair buffers         none       none       6          6          7
-Router violations      0          0          0          0          0
-====================== ========== ========== ========== ========== ==========
+====================== ========== ========== ========== ========== ========== ========== ==========
+Figure                 Release    Run 45     Run 44     Run 46     Run 47     Run 48     Run 49
+                       1.1        partition  top        top        top        partition  top
+====================== ========== ========== ========== ========== ========== ========== ==========
+Setup at SS            +35.8      +50.4      +77.7      +77.7      +61.5      +50.4      +61.5
+Hold at FF             +4.3       +0.8       +5.3       +5.3       +5.8       +0.8       +5.8
+Repair buffers         none       none       6          6          7          none       7
+Router violations      0          0          0          0          0          0          0
+====================== ========== ========== ========== ========== ========== ========== ==========
 
 The own checks of runs 45 and 46 passed: the four-state reset check, scan
 shift through 8 partition chains and 35 top chains (23,659 flops, the
@@ -90,6 +91,28 @@ figures (insertion 455.2 and 265.4 ps, skew 65.7 and 39.0 ps, tap spread
 3.0 and 2.6 ps). ``signoff`` gave SIGNOFF OPEN at both levels on d3dff05
 (25 checks passed at each), with only the bench's fabric_reset run and the
 checks that it stops open. No hand-off was made from run 47.
+
+Runs 48 and 49 are one ``make signoff THREADS=8`` in a fresh clone with an
+empty build folder. The layout was built from ba5b73c, and the clone was
+brought to 3aa3504 before the sign-off steps ran. The commits in between
+change only the bench, documents and ``signoff/pending``, so no stage was
+redone. The partition's DEF is byte-identical to run 45's and the top's to
+run 47's. ``signoff`` gave SIGNOFF PASS at both levels (29 checks passed at
+the partition, 30 at the top, and the record check within 2% of
+``runs/signoff.csv`` at both). All 11 steps of ``make signoff`` passed, with
+the figures of run 47: flat func +34.4 ps SS and +3.0 ps FF hold, shift
++720.7 ps SS and +7.6 ps FF hold, SLVT share 11.27% assembled, insertion
+455.2 and 265.4 ps, skew 65.7 and 39.0 ps, tap spread 3.0 and 2.6 ps, and
+scan shift through 35 chains (23,663 flops). ``make handoff RUN=49`` in
+the same build wrote 39 files, and every standalone SDC check passed (four
+of four at each level). The worst flat paths are in
+``runs/flat_paths.txt``:
+
+.. code-block:: text
+
+   ==== func ss setup: slack 34.4 ps
+   Startpoint: dl1_link_up (input port clocked by core_clk)
+   Endpoint: u_port1/u_release.u_non_posted.head_ready_reg
 
 3 Bench
 =======
@@ -117,26 +140,54 @@ and required ready low at that edge assumed an asynchronous assertion. It
 now checks that ready stays high through E0 and that the beat taken there
 is discarded with the queued TLPs.
 
-The fabric_reset run fails, and is listed in ``signoff/pending``. Its
-short-reset test first failed on one-cycle core resets: with assertion
-synchronized, a pin seen low at one edge only gave a one-cycle reset, and
-the spine left reset at the edge at which the partitions took theirs
-(``sw_credit_init rose again 7 edges into a core reset``). The
-synchronizer now holds such a reset for a second cycle (run 47). The run
-then fails later in the same test, after a two-cycle core reset at cycle
-68,852: port 2 holds a completion and sends nothing for 2,237 cycles while
-the link is up in L0 and the bench's credit model shows credit. The cause
-was not found. With the run failing, mutants and coverage are not judged
-by ``signoff``. On a scratch copy of the bench that left out the one-cycle
-core resets, before the hold was added, the top's draw was 29 of 30 (20 of
-20 in control logic), the partition's 30 of 30 and 20 of 20, and coverage
-100% of lines and 99.7% of branches; these figures are not a sign-off.
+The fabric_reset run's short-reset test first failed on one-cycle core
+resets: with assertion synchronized, a pin seen low at one edge only gave a
+one-cycle reset, and the spine left reset at the edge at which the
+partitions took theirs (``sw_credit_init rose again 7 edges into a core
+reset``). The synchronizer now holds such a reset for a second cycle (run
+47).
+
+The run then failed later in the same test, 40 cycles after a two-cycle
+core reset:
+
+.. code-block:: text
+
+   ERROR port 2 cycle 71171: egress idle for 2237 cycles with TLP c5
+   (class 2, RO 1, IDO 0, ID 4000) free to go
+
+The fault was in the bench. A posted TLP of 13 beats was picked in the
+cycle in which the link came up, while the port still sampled the link
+down, so its rows were read and dropped at one row a cycle (interface,
+section 4.11) for 13 cycles after the rise. The completion behind it was
+picked when that reading ended and sent. The check counted the reading as
+idle time, because nothing was offered on ``dl2_``. It now treats the
+egress as busy while a picked TLP still has rows to be read, and allows
+its ten cycles from the end of that reading (a5966cd).
+
+With the run passing, the top's mutant draw had one survivor: the
+configuration sender's ``resync`` stuck at 1, which keeps every word
+waiting. A new check in the registers run writes one control register on
+an idle register file and times it to ``dl<n>_l0s_req`` or ``up_l1_req``
+against 41.6 ns, one word in flight plus the update and the pin pipeline.
+The worst write took 10.3 ns, and the mutant fails 10 of 11 writes at 155 to
+423 ns (1ece6e4).
+
+The sign-off of 3aa3504 then judged the bench as below.
+
+====================== ===================== =====================
+Figure                 Partition, run 48     Top, run 49
+====================== ===================== =====================
+Bench items            15 of 15              16 of 16
+Gate-level items       24 of 24              24 of 24
+Mutants caught         30 of 30              30 of 30
+Control mutants        20 of 20              20 of 20
+Lines covered          100%                  100%
+Branches covered       100%                  99.7%
+====================== ===================== =====================
 
 4 Not checked or open
 =====================
 
-* The fabric_reset failure above, and with it mutants, coverage and
-  gate-level simulation at both levels. Neither level is signed off.
 * Hold at FF is thin in the partition (+0.8 ps) and flat (+3.0 ps).
 * The data-link layer taking beats at the edges after E0 is not exercised,
   because the bench's link partner drops the link at the first reset
@@ -144,3 +195,9 @@ core resets, before the hold was added, the top's draw was 29 of 30 (20 of
 * An ERROR response under way when the register file is reset ends early,
   with ``ahb_hresp`` falling at E1.
 * Run 47 was built in a copied build folder, not from a clean checkout.
+  Runs 48 and 49 rebuilt the same layout from a clean checkout.
+* The single-write check never meets a word already in flight, so the
+  32 ns of its bound for such a word is not exercised.
+* The egress-idle check waits for as long as a picked TLP has rows left to
+  read, so a port that stopped reading in the middle of a TLP would be
+  caught by the drain's time-out rather than by that check.
