@@ -67,6 +67,7 @@ module lpm_port_agent
   input  logic         resume_cut_tlp,
   input  logic         hold_offered,
   input  int           stray_total,
+  input  logic         link_through_reset,
 
   // configuration that the core domain runs
   input  logic         cfg_settled,
@@ -91,6 +92,9 @@ module lpm_port_agent
   output int           beats_taken,
   output int           hdr_returns,
   output int           data_returns,
+  output int           reset_beats [3],
+  output int           reset_finished,
+  output int           reset_cut,
   output int           errors
 );
 
@@ -325,6 +329,10 @@ module lpm_port_agent
     beats_taken = 0;
     hdr_returns = 0;
     data_returns = 0;
+    for (int k = 0; k < 3; k++)
+      reset_beats[k] = 0;
+    reset_finished = 0;
+    reset_cut = 0;
     errors = 0;
     for (int k = 0; k < 4096; k++)
       link_hist[k] = 0;
@@ -622,22 +630,27 @@ module lpm_port_agent
     spine_window = checks_on && (reset_low_run >= 4 || reset_window);
 
     // Every queued TLP is discarded. A reset of one cycle resets the
-    // partition too, so the model drops them at the first low sample.
+    // partition too, so the model drops them at the first low sample. A
+    // partner that keeps the link up can still take beats up to E2, so
+    // there only the TLPs that are still arriving go now, and the rest at E2.
     if (reset_low_run == 1) begin
       for (int i = order_head; i < order_tail; i++) begin
         int slot;
         slot = order_list[i % SLOTS];
-        if (tlp_state[slot] != ST_DONE)
+        if (tlp_state[slot] != ST_DONE && !(link_through_reset &&
+            (tlp_state[slot] == ST_QUEUED || tlp_state[slot] == ST_SENDING)))
           tlp_state[slot] = ST_DISCARDED;
       end
-      order_head = order_tail;
       if (!holding() && (drive_active || tlp_state[drive_slot] == ST_PRESENTING))
         tlp_state[drive_slot] = ST_DISCARDED;
       if (orphan_active)
         tlp_state[orphan_slot] = ST_DISCARDED;
-      queued_count = 0;
-      eg_active = 0;
-      hold_pending = 0;
+      if (!link_through_reset) begin
+        order_head = order_tail;
+        queued_count = 0;
+        eg_active = 0;
+        hold_pending = 0;
+      end
       no_new_tlp = 0;
       answer_outstanding = 0;
       entry_pending = 0;
@@ -977,8 +990,11 @@ module lpm_port_agent
     logic         sop;
     logic         eop;
     logic [1:0]   last_dw;
+    bit           early_edge;
 
-    if (!checks_on || reset_window || reset_low_run > 0 || reset_high_run <= 4) begin
+    // edges 1 to 4 of a core reset, up to E2
+    early_edge = link_through_reset && reset_edge <= 4;
+    if (!checks_on || (!early_edge && (reset_window || reset_low_run > 0 || reset_high_run <= 4))) begin
       hold_pending = 0;
       return;
     end
@@ -993,7 +1009,7 @@ module lpm_port_agent
     if (dl_tlp_valid !== 1'b1) begin
       if (hold_pending)
         fail("dl_tlp_valid dropped before the beat was accepted");
-      else if (eg_active && eg_beat > 0 && reset_low_run == 0)
+      else if (eg_active && eg_beat > 0 && (reset_low_run == 0 || early_edge))
         fail("gap inside a TLP on the data-link stream");
       hold_pending = 0;
       return;
@@ -1076,13 +1092,50 @@ module lpm_port_agent
       take_partner_credits(eg_slot);
     egress_beats++;
     eg_beat++;
+    if (early_edge && reset_edge >= 2)
+      reset_beats[reset_edge - 2]++;
     if (eg_beat == tlp_beats[eg_slot]) begin
       tlp_state[eg_slot] = ST_DONE;
       eg_active = 0;
       queued_count--;
       tlp_out++;
       advance_heads(tlp_class[eg_slot]);
+      if (early_edge && reset_edge >= 2)
+        reset_finished++;
     end
+  endtask
+
+  // With the link kept up through a core reset, the TLP still open after E2
+  // is never finished and every other queued TLP is discarded. From E3 no
+  // beat is offered until dl_tl_reset has fallen. In simulation the first
+  // synchronizer stage takes any fall before an edge, so E0 is always the
+  // second edge that samples core_rst_n low.
+  task automatic close_reset_window();
+    if (!link_through_reset || reset_edge < 4)
+      return;
+
+    if (reset_edge == 4) begin
+      if (eg_active) begin
+        reset_cut++;
+        tlp_state[eg_slot] = ST_DISCARDED;
+      end
+      for (int i = order_head; i < order_tail; i++) begin
+        int slot;
+        slot = order_list[i % SLOTS];
+        if (tlp_state[slot] != ST_DONE)
+          tlp_state[slot] = ST_DISCARDED;
+      end
+      order_head = order_tail;
+      queued_count = 0;
+      eg_active = 0;
+      hold_pending = 0;
+      return;
+    end
+
+    if (checks_on && (reset_low_run > 0 || reset_high_run <= 4 || dl_tl_reset !== 1'b0) &&
+        dl_tlp_valid !== 1'b0)
+      fail($sformatf("dl_tlp_valid %b (ready %b, sop %b) at E%0d of a core reset, after E2",
+                     dl_tlp_valid, dl_tlp_ready, dl_tlp_sop, reset_edge - 2));
   endtask
 
   // The egress must not sit idle while a queue head may go (round robin
@@ -1361,7 +1414,7 @@ module lpm_port_agent
     bit egress_mid;
     logic [2:0] code;
 
-    tl_reset = (dl_tl_reset === 1'b1) || (core_rst_n !== 1'b1);
+    tl_reset = (dl_tl_reset === 1'b1) || (!link_through_reset && core_rst_n !== 1'b1);
     egress_mid = eg_active && eg_beat > 0;
 
     case (lt_state)
@@ -1662,6 +1715,7 @@ module lpm_port_agent
     sample_np_discard();
     queued_now = queued_count;
     sample_egress();
+    close_reset_window();
     resolve_fronts();
     check_egress_busy();
     check_reset_outputs();

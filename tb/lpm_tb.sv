@@ -301,6 +301,7 @@ module lpm_tb;
   logic        resume_cut_tlp  [4];
   logic        hold_offered    [4];
   int          stray_total     [4];
+  logic        link_through_reset [4];
   logic        up_sleep_enable = 1;
   int          up_exit_delay = 8;
 
@@ -334,6 +335,9 @@ module lpm_tb;
   int          beats_taken  [4];
   int          hdr_returns  [4];
   int          data_returns [4];
+  int          reset_beats  [4][3];
+  int          reset_finished [4];
+  int          reset_cut    [4];
   int          agent_errors [4];
   int          spine_errors;
   int          ahb_errors;
@@ -393,6 +397,7 @@ module lpm_tb;
       .resume_cut_tlp  (resume_cut_tlp[n]),
       .hold_offered    (hold_offered[n]),
       .stray_total     (stray_total[n]),
+      .link_through_reset (link_through_reset[n]),
       .cfg_settled     (cfg_settled),
       .cfg_l0s_en      (cfg_l0s_en[n]),
       .cfg_l0s_idle    (cfg_l0s_idle[n]),
@@ -413,6 +418,9 @@ module lpm_tb;
       .beats_taken     (beats_taken[n]),
       .hdr_returns     (hdr_returns[n]),
       .data_returns    (data_returns[n]),
+      .reset_beats     (reset_beats[n]),
+      .reset_finished  (reset_finished[n]),
+      .reset_cut       (reset_cut[n]),
       .errors          (agent_errors[n])
     );
   end
@@ -727,6 +735,7 @@ module lpm_tb;
     pause_at_beat[port] = -1;
     resume_cut_tlp[port] = 0;
     hold_offered[port] = 0;
+    link_through_reset[port] = 0;
     dl_ltr_valid[port] = 0;
     dl_ltr_value[port] = 0;
     dl_ltr_scale[port] = 0;
@@ -3520,6 +3529,107 @@ module lpm_tb;
   endtask
 
   // ==========================================================================
+  // beats_through_reset: the data-link layer takes beats up to E2
+  // ==========================================================================
+
+  // A data-link layer sees dl<n>_tl_reset and not core_rst_n, so here the
+  // partner keeps the link up and dl<n>_tlp_ready high until it samples
+  // dl<n>_tl_reset high at E3. Every port is sending a backlog of
+  // multi-beat TLPs when core_rst_n falls. The fall moves one cycle further
+  // into the stream in each round and takes four phases of the period, and
+  // each port has its own TLP sizes, so that beats, TLP ends and open TLPs
+  // meet each of E0, E1 and E2.
+  task automatic test_beats_through_reset();
+    real lead [4];
+    int  beat_base [4][3];
+    int  finished_base [4];
+    int  cut_base [4];
+    int  out_base [4];
+    int  beats [3];
+    int  finished;
+    int  cut;
+
+    lead = '{0.1, 0.35, 0.6, 0.85};
+    bring_up();
+    for (int p = 0; p < 4; p++) begin
+      link_through_reset[p] = 1;
+      for (int k = 0; k < 3; k++)
+        beat_base[p][k] = reset_beats[p][k];
+      finished_base[p] = reset_finished[p];
+      cut_base[p] = reset_cut[p];
+    end
+
+    for (int round = 0; round < 12; round++) begin
+      // backlog of 2 to 8 beats a TLP
+      for (int p = 0; p < 4; p++) begin
+        ready_percent[p] = 0;
+        for (int k = 0; k < 10; k++) begin
+          int payload;
+          payload = 4 * (1 + (3 * k + 2 * p + round) % 7);
+          if (k % 3 == 2)
+            send(p, K_CPLD, payload, 0, 0, ID_C);
+          else
+            send(p, K_MWR, payload, 0, 0, ID_A);
+        end
+      end
+      wait_accepted($sformatf("beats through reset, round %0d", round));
+
+      // reset in mid-stream
+      for (int p = 0; p < 4; p++)
+        ready_percent[p] = 100;
+      wait_cycles(6 + round);
+      @(posedge core_clk);
+      #((1.0 - lead[round % 4]) * period_ns);
+      unsettle();
+      core_rst_n = 0;
+      wait_cycles(10);
+      #(period_ns / 4.0);
+      core_rst_n = 1;
+      unsettle();
+      wait_links("beats through reset");
+
+      // a new link takes whole TLPs from sop on
+      for (int p = 0; p < 4; p++) begin
+        out_base[p] = tlp_out[p];
+        send(p, K_MWR, 20, 0, 0, ID_B);
+        send(p, K_CPLD, 7, 0, 0, ID_C);
+        send(p, K_MRD, 0, 0, 0, ID_D);
+      end
+      drain($sformatf("beats through reset, round %0d", round));
+      for (int p = 0; p < 4; p++)
+        if (tlp_out[p] - out_base[p] != 3)
+          fail($sformatf("beats through reset, round %0d: port %0d sent %0d of 3 TLPs after the link came up",
+                         round, p, tlp_out[p] - out_base[p]));
+    end
+
+    // every edge of the window reached on every port
+    for (int k = 0; k < 3; k++)
+      beats[k] = 0;
+    finished = 0;
+    cut = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        if (reset_beats[p][k] == beat_base[p][k])
+          fail($sformatf("beats through reset: port %0d took no beat at E%0d in 12 resets", p, k));
+        beats[k] += reset_beats[p][k] - beat_base[p][k];
+      end
+      finished += reset_finished[p] - finished_base[p];
+      cut += reset_cut[p] - cut_base[p];
+      $display("beats through reset: port %0d took %0d, %0d and %0d beats at E0, E1 and E2, finished %0d TLPs and left %0d open",
+               p, reset_beats[p][0] - beat_base[p][0], reset_beats[p][1] - beat_base[p][1],
+               reset_beats[p][2] - beat_base[p][2], reset_finished[p] - finished_base[p],
+               reset_cut[p] - cut_base[p]);
+      link_through_reset[p] = 0;
+    end
+    if (finished == 0)
+      fail("beats through reset: no TLP finished between E0 and E2");
+    if (cut == 0)
+      fail("beats through reset: no TLP left open after E2");
+    $display("beats through reset: %0d, %0d and %0d beats taken at E0, E1 and E2, %0d TLPs finished, %0d left open",
+             beats[0], beats[1], beats[2], finished, cut);
+  endtask
+
+  // ==========================================================================
   // reset_overlap: fabric reset inside a long core reset
   // ==========================================================================
 
@@ -3596,6 +3706,7 @@ module lpm_tb;
         test_reset_mid_tlp();
         test_reset_overlap();
         test_reset_at_edge();
+        test_beats_through_reset();
       end
       "fabric_reset": begin
         test_fabric_reset();
