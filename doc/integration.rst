@@ -21,7 +21,7 @@ power.
 
 Release 1.2 is signed off. Its layout is one ``make signoff`` from a clean
 checkout of ba5b73c, runs 48 (partition) and 49 (top). The sign-off steps ran
-on 3aa3504, which leaves the RTL, constraints and flow of ba5b73c unchanged.
+on eaee73d, which leaves the RTL, constraints and flow of ba5b73c unchanged.
 Both levels give SIGNOFF PASS, and every one of the project's own checks
 passes. The figures in these notes are those of runs 48 and 49. Figures that
 rest on the SRAMs' typical-only view or on their estimated power are

@@ -94,19 +94,19 @@ checks that it stops open. No hand-off was made from run 47.
 
 Runs 48 and 49 are one ``make signoff THREADS=8`` in a fresh clone with an
 empty build folder. The layout was built from ba5b73c, and the clone was
-brought to 3aa3504 before the sign-off steps ran. The commits in between
+brought to eaee73d before the sign-off steps ran. The commits in between
 change only the bench, documents and ``signoff/pending``, so no stage was
 redone. The partition's DEF is byte-identical to run 45's and the top's to
 run 47's. ``signoff`` gave SIGNOFF PASS at both levels (29 checks passed at
 the partition, 30 at the top, and the record check within 2% of
-``runs/signoff.csv`` at both). All 11 steps of ``make signoff`` passed, with
-the figures of run 47: flat func +34.4 ps SS and +3.0 ps FF hold, shift
-+720.7 ps SS and +7.6 ps FF hold, SLVT share 11.27% assembled, insertion
-455.2 and 265.4 ps, skew 65.7 and 39.0 ps, tap spread 3.0 and 2.6 ps, and
-scan shift through 35 chains (23,663 flops). ``make handoff RUN=49`` in
-the same build wrote 39 files, and every standalone SDC check passed (four
-of four at each level). The worst flat paths are in
-``runs/flat_paths.txt``:
+``runs/signoff.csv`` at both). All 11 steps of ``make signoff`` passed,
+with the figures of run 47: flat func +34.4 ps SS and +3.0 ps FF hold,
+shift +720.7 ps SS and +7.6 ps FF hold, SLVT share 11.27% assembled,
+insertion 455.2 and 265.4 ps, skew 65.7 and 39.0 ps, tap spread 3.0 and 2.6
+ps, and scan shift through 35 chains (23,663 flops). ``make handoff
+RUN=49`` in the same build, at 3aa3504, wrote 39 files, and every
+standalone SDC check passed (four of four at each level). The worst flat
+paths are in ``runs/flat_paths.txt``:
 
 .. code-block:: text
 
@@ -172,7 +172,17 @@ against 41.6 ns, one word in flight plus the update and the pin pipeline.
 The worst write took 10.3 ns, and the mutant fails 10 of 11 writes at 155 to
 423 ns (1ece6e4).
 
-The sign-off of 3aa3504 then judged the bench as below.
+The bench's link partner used to take the link down at the first edge that
+sampled ``core_rst_n`` low, so no beat was ever taken on ``dl<n>_`` after
+E0. In the new ``beats_through_reset`` test (core_reset run) the partner
+sees only ``dl<n>_tl_reset`` and keeps ``dl<n>_tlp_ready`` high until it
+samples it high at E3. Twelve resets on four ports, at four phases of the
+pin's fall, gave 48 beats taken at each of E0, E1 and E2, 28 TLPs finished
+in that window and 38 left open, as the interface, section 2.1, allows. A
+beat offered at E3 fails the test, as does a model that closes the window
+at E1 (eaee73d).
+
+The sign-off of eaee73d then judged the bench as below.
 
 ====================== ===================== =====================
 Figure                 Partition, run 48     Top, run 49
@@ -189,9 +199,6 @@ Branches covered       100%                  99.7%
 =====================
 
 * Hold at FF is thin in the partition (+0.8 ps) and flat (+3.0 ps).
-* The data-link layer taking beats at the edges after E0 is not exercised,
-  because the bench's link partner drops the link at the first reset
-  sample.
 * An ERROR response under way when the register file is reset ends early,
   with ``ahb_hresp`` falling at E1.
 * Run 47 was built in a copied build folder, not from a clean checkout.

@@ -23,7 +23,7 @@ Release 1.2 is signed off. `signoff` gives SIGNOFF PASS at both levels and
 every own check of `make signoff` passes. One `make signoff THREADS=8` in a
 fresh clone with an empty build folder built both levels as runs 48
 (partition) and 49 (top). The clone was made at ba5b73c and brought to
-3aa3504 before the sign-off steps ran; the commits between them change only
+eaee73d before the sign-off steps ran; the commits between them change only
 the bench, documents and `signoff/pending`, so no flow stage was redone.
 `signoff/pending` is empty. The run record is `runs/release_1_2.rst`.
 
@@ -41,9 +41,7 @@ partition outline is frozen at 126.576 x 82.080 um and the die at 323.244 x
 Open or estimated at release 1.2: hold at FF is thin (+0.8 ps in the
 partition, +3.0 ps flat, +5.8 ps at the top); power, IR drop and paths
 through the SRAMs are estimates; gate-level simulation with delays was not
-run; the bench never has the data-link layer take a beat at the edges after
-E0 of a core reset; an AHB ERROR response under way at a fabric reset ends
-early.
+run; an AHB ERROR response under way at a fabric reset ends early.
 
 ![Routed top of release 1.2 (run 49): four partitions around the spine](runs/pictures/lpm_top_routed.png)
 
@@ -51,33 +49,33 @@ early.
 
 Each figure names the run and the commit that gave it; flow runs are
 recorded in `runs/`. Partition figures are those of run 48 and top and flat
-figures those of run 49, both from the sign-off of 3aa3504 described above.
+figures those of run 49, both from the sign-off of eaee73d described above.
 Bench, mutant and coverage figures come from the `signoff run` of each
 level in the same sign-off. Figures that rest on the SRAMs' typical-only
 view are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup WNS >= 0 | partition +50.4 ps, top +61.5 ps (partition by its views), flat +34.4 ps | runs 48, 49 | 3aa3504 |
-| Hold at FF | >= 0 | partition +0.8 ps, top +5.8 ps, flat +3.0 ps | runs 48, 49 | 3aa3504 |
-| Sustained egress per port | >= 126 Gb/s | 127.89 Gb/s | bench, test=workload, runs 48, 49 | 3aa3504 |
-| Wake: TLP to exit request | <= 6 cycles | 2 | bench, test=power, runs 48, 49 | 3aa3504 |
-| Port exit to upstream exit request | <= 5 cycles | 3 | bench, test=power, runs 48, 49 | 3aa3504 |
-| Partition outline | <= 10,390 um2 | 10,389 um2 (126.576 x 82.080 um) | run 48 | 3aa3504 |
-| Top outline | <= 55,421 um2 | 55,420 um2 (323.244 x 171.450 um) | run 49 | 3aa3504 |
-| Partition utilization | 56% | 56.02% after global placement, 62.85% routed | run 48 | 3aa3504 |
-| Plain channels | <= 10 um | 5.016 um pair, 5.040 and 5.028 um port-buffer | run 49 | 3aa3504 |
-| SLVT share | <= 32% of cells | 11.79% partition, 7.11% top, 11.27% assembled (routed) | runs 48, 49 | 3aa3504 |
-| Partition cells at ORDER_ENTRIES = 32 | about 22,000 | 21,877 without buffers and ties; 30,650 routed | run 48 | 3aa3504 |
-| Clock tap spread, SS and FF | <= 20 ps | 3.0 ps SS, 2.6 ps FF | run 49 | 3aa3504 |
-| Clock insertion | <= 595 ps | 455.2 ps SS, 265.4 ps FF | run 49 | 3aa3504 |
-| Skew across the hierarchy | <= 100 ps | 65.7 ps SS, 39.0 ps FF | run 49 | 3aa3504 |
-| Hold buffers | < 10% of cell area | top 6.2%, partition 4.9% | runs 48, 49 | 3aa3504 |
-| Static IR drop | <= 3% per rail (0.5% + 2.5%) | partition 0.450% VSS, 0.37% VDD; top 1.943% VSS, 1.64% VDD (estimates) | runs 48, 49 | 3aa3504 |
-| Slew at SS | <= 320 ps | partition 257.4 ps worst, top 313.9 ps worst | runs 48, 49 | 3aa3504 |
-| Power, TT, workload | estimate | 117.1 mW top, 26.87 mW a partition (estimates) | runs 48, 49 | 3aa3504 |
-| Mutants | sign-off bars: 85% all, 70% control | 30 of 30 caught at each level (100%), control 20 of 20 | runs 48, 49 | 3aa3504 |
-| Coverage | sign-off bar: 90% lines and branches | 100% lines at both levels; branches 100% partition, 99.7% top | runs 48, 49 | 3aa3504 |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup WNS >= 0 | partition +50.4 ps, top +61.5 ps (partition by its views), flat +34.4 ps | runs 48, 49 | eaee73d |
+| Hold at FF | >= 0 | partition +0.8 ps, top +5.8 ps, flat +3.0 ps | runs 48, 49 | eaee73d |
+| Sustained egress per port | >= 126 Gb/s | 127.89 Gb/s | bench, test=workload, runs 48, 49 | eaee73d |
+| Wake: TLP to exit request | <= 6 cycles | 2 | bench, test=power, runs 48, 49 | eaee73d |
+| Port exit to upstream exit request | <= 5 cycles | 3 | bench, test=power, runs 48, 49 | eaee73d |
+| Partition outline | <= 10,390 um2 | 10,389 um2 (126.576 x 82.080 um) | run 48 | eaee73d |
+| Top outline | <= 55,421 um2 | 55,420 um2 (323.244 x 171.450 um) | run 49 | eaee73d |
+| Partition utilization | 56% | 56.02% after global placement, 62.85% routed | run 48 | eaee73d |
+| Plain channels | <= 10 um | 5.016 um pair, 5.040 and 5.028 um port-buffer | run 49 | eaee73d |
+| SLVT share | <= 32% of cells | 11.79% partition, 7.11% top, 11.27% assembled (routed) | runs 48, 49 | eaee73d |
+| Partition cells at ORDER_ENTRIES = 32 | about 22,000 | 21,877 without buffers and ties; 30,650 routed | run 48 | eaee73d |
+| Clock tap spread, SS and FF | <= 20 ps | 3.0 ps SS, 2.6 ps FF | run 49 | eaee73d |
+| Clock insertion | <= 595 ps | 455.2 ps SS, 265.4 ps FF | run 49 | eaee73d |
+| Skew across the hierarchy | <= 100 ps | 65.7 ps SS, 39.0 ps FF | run 49 | eaee73d |
+| Hold buffers | < 10% of cell area | top 6.2%, partition 4.9% | runs 48, 49 | eaee73d |
+| Static IR drop | <= 3% per rail (0.5% + 2.5%) | partition 0.450% VSS, 0.37% VDD; top 1.943% VSS, 1.64% VDD (estimates) | runs 48, 49 | eaee73d |
+| Slew at SS | <= 320 ps | partition 257.4 ps worst, top 313.9 ps worst | runs 48, 49 | eaee73d |
+| Power, TT, workload | estimate | 117.1 mW top, 26.87 mW a partition (estimates) | runs 48, 49 | eaee73d |
+| Mutants | sign-off bars: 85% all, 70% control | 30 of 30 caught at each level (100%), control 20 of 20 | runs 48, 49 | eaee73d |
+| Coverage | sign-off bar: 90% lines and branches | 100% lines at both levels; branches 100% partition, 99.7% top | runs 48, 49 | eaee73d |
 
 ## Use
 
