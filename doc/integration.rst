@@ -320,9 +320,15 @@ be driven as the table below gives.
 Pin               Function mode (``func``)                   Shift mode (``shift``)
 ================= ========================================== ====================
 ``core_rst_n``    asynchronous, active low, at any time,     held high
-                  low for at least 2 ``core_clk`` cycles
+                  low for at least 2 ``core_clk`` cycles;
+                  at power-up, low until ``fabric_rst_n``
+                  has been low for 4 ``fabric_clk`` cycles
+                  (section 4.2)
 ``fabric_rst_n``  asynchronous, active low, at any time,     held high
-                  low for at least 2 ``fabric_clk`` cycles
+                  low for at least 2 ``fabric_clk`` cycles;
+                  at power-up, low until ``core_rst_n`` has
+                  been low for 4 ``core_clk`` cycles
+                  (section 4.2)
 ``scan_en``       tied low                                   high
 ``test_mode``     tied low                                   high
 ``core_clk``      1.0 GHz                                    100 MHz
@@ -344,9 +350,19 @@ outputs only on timed paths from that clock. The synchronized reset is
 asserted at edge E0, the second edge of the clock after the pin falls (the
 third when the fall is too close to the first edge), and released on the
 second or third edge after the pin rises. A reset takes effect only while its
-clock runs, and section 4.1 gives how long each pin must be low. Either reset
-may be applied alone while the other domain runs. The core reset reaches the
-partitions through one register stage, so they see a synchronous reset.
+clock runs, and section 4.1 gives how long each pin must be low.
+
+At power-up, neither reset pin may rise before the other domain's reset has
+taken effect: ``core_rst_n`` stays low until ``fabric_rst_n`` has been low for
+four cycles of the running ``fabric_clk`` (16 ns, across four of its rising
+edges), and ``fabric_rst_n`` until ``core_rst_n`` has been low for four
+cycles of the running ``core_clk`` (4 ns). The configuration and status
+senders take their reset values at E1 of their own domain's reset, the third
+edge after the pin falls or the fourth. Until then their flops hold what they
+powered up with, and a receiving domain already out of reset would take that
+as a word and run it. After power-up, either reset may be applied alone while
+the other domain runs. The core reset reaches the partitions through one
+register stage, so they see a synchronous reset.
 
 The reset pins have no port budget. The block bounds the path from each
 reset pin to the D pin of its synchronizer's first stage to one core period,

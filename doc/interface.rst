@@ -56,9 +56,23 @@ must be held low for at least two cycles of its running clock (2 ns for
 ``core_rst_n``, 8 ns for ``fabric_rst_n``), which covers at least one rising
 edge with margin for the first stage. A shorter pulse either resets the
 domain or not. A pin seen low at one edge only resets the domain for two
-cycles, and release then comes one edge later than above. The two resets are
-independent, and either may be applied alone while the other domain keeps
-running.
+cycles, and release then comes one edge later than above. At power-up,
+neither reset pin may rise before the other domain's reset has taken effect:
+``core_rst_n`` stays low until ``fabric_rst_n`` has been low for four cycles
+of the running ``fabric_clk`` (16 ns, across four of its rising edges), and
+``fabric_rst_n`` until ``core_rst_n`` has been low for four cycles of the
+running ``core_clk`` (4 ns). Apart from that, the two resets are independent,
+and either may be applied alone while the other domain keeps running.
+
+The figure of four comes from the configuration and status senders, which
+take their reset values at E1 of their own domain's reset: the third edge
+after the pin falls, or the fourth when the fall is too close to the first
+edge for the first stage to take it. Until then their request and data flops
+hold what they powered up with, and a receiving domain already out of reset
+takes a request that it sees high (section 2.2), so it would run a word that
+was never sent. Four cycles cover E1 in both cases, and the pin that rises
+after them leaves the request low before the receiving domain first samples
+it.
 
 2.1 Core reset alone
 --------------------

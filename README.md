@@ -46,7 +46,12 @@ partition, +5.5 ps flat, +4.4 ps at the top) and flat setup at SS is +4.2
 ps; the partition's patch of posted size clock gates routes clean only
 with the reroute stage's narrowed rounds; power, IR drop and paths through
 the SRAMs are estimates; gate-level simulation with delays was not run; an
-AHB ERROR response under way at a fabric reset ends early.
+AHB ERROR response under way at a fabric reset ends early; the testbench's
+bring-up releases both reset pins together at 10.35 ns, after two rising
+edges of `fabric_clk`, so it does not keep the power-up limit of the
+Monocacy-LPM interface, section 2 (Clocks and resets), which asks for
+`fabric_rst_n` low for four `fabric_clk` cycles before `core_rst_n` rises.
+This was found by reading the bench, not by a run.
 
 ![Routed top of release 1.3 (run 51): four partitions around the spine](runs/pictures/lpm_top_routed.png)
 
