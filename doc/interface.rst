@@ -112,7 +112,9 @@ at E2, which the port offered before its own reset, and it takes that beat
 like any other. A TLP that is still open after E2 is never finished, and the
 data-link layer must discard it when it samples ``dl<n>_tl_reset`` high. A
 power request or answer sampled at E2 also comes from before the reset, and
-the link going down overrides it.
+the link going down overrides it. An L1 request sampled from E0 to the end
+of the reset is never answered, and one sampled before E0 is never answered
+after the reset.
 
 Every TLP still queued after E2 is discarded. The switch core reloads its
 counts of this port's credits (section 3.1) while ``sw<n>_credit_init`` is

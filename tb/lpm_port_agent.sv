@@ -1314,8 +1314,14 @@ module lpm_port_agent
 
     accept = (dl_l1_accept === 1'b1);
     reject = (dl_l1_reject === 1'b1);
-    if (!checks_on || reset_window || reset_low_run > 0)
+
+    // A request whose answer is due in a core reset is cut off or answered
+    // unseen, and none is owed after it.
+    if (!checks_on || reset_window || reset_low_run > 0) begin
+      if (answer_outstanding && cycle >= request_sample + 3)
+        answer_outstanding = 0;
       return;
+    end
 
     if (answer_outstanding && cycle == request_sample + 3) begin
       answer_outstanding = 0;

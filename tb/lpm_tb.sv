@@ -3836,6 +3836,97 @@ module lpm_tb;
   endtask
 
   // ==========================================================================
+  // l1_request_at_reset: L1 requests cut off by a core reset
+  // ==========================================================================
+
+  // The partitions sample dl<n>_l1_req up to E1 and take the reset at E2, so
+  // the answer to a request sampled at E-1 is sampled at E2, and a request
+  // sampled from E0 on is never answered. In each round the four ports take
+  // their requests at E-1, E0, E1 and E2, rotated by one port a round, and
+  // no answer may follow the reset until the next request.
+  task automatic test_l1_request_at_reset();
+    int offset [4];
+    int answers [4];
+    int in_reset [4];
+    int after_reset;
+    int waited;
+    int cycles;
+
+    in_reset = '{0, 0, 0, 0};
+    after_reset = 0;
+    bring_up();
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < 4; p++)
+        offset[p] = (p + round) % 4 - 1;
+      wait_cycles(20);
+
+      // requests driven one edge ahead of their sampling edge; the pin
+      // falls a quarter period before edge 1, so E0 is edge 2
+      @(posedge core_clk);
+      #(period_ns / 2.0);
+      for (int p = 0; p < 4; p++)
+        if (offset[p] == -1)
+          request_l1(p);
+      @(posedge core_clk);
+      #(period_ns / 2.0);
+      for (int p = 0; p < 4; p++)
+        if (offset[p] == 0)
+          request_l1(p);
+      #(period_ns / 4.0);
+      unsettle();
+      core_rst_n = 0;
+      for (int k = 1; k <= 8; k++) begin
+        @(posedge core_clk);
+        #(period_ns / 2.0);
+        for (int p = 0; p < 4; p++) begin
+          if (dl_l1_accept[p] === 1'b1 || dl_l1_reject[p] === 1'b1)
+            in_reset[offset[p] + 1]++;
+          if (offset[p] == k)
+            request_l1(p);
+        end
+      end
+      #(period_ns / 4.0);
+      core_rst_n = 1;
+      unsettle();
+
+      // no answer until 40 cycles after the links are back
+      for (int p = 0; p < 4; p++)
+        answers[p] = 0;
+      waited = 0;
+      cycles = 0;
+      while (!links_up() || waited < 40) begin
+        @(negedge core_clk);
+        waited = links_up() ? waited + 1 : 0;
+        for (int p = 0; p < 4; p++)
+          if (dl_l1_accept[p] === 1'b1 || dl_l1_reject[p] === 1'b1)
+            answers[p]++;
+        if (++cycles > 2000) begin
+          fail($sformatf("L1 request at reset, round %0d: links not up", round));
+          break;
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        after_reset += answers[p];
+        if (answers[p] != 0)
+          fail($sformatf("L1 request at E%0d, round %0d: port %0d gave %0d answers after the reset with no request",
+                         offset[p], round, p, answers[p]));
+      end
+
+      // a request after the reset is answered and taken into L1
+      wait_settled();
+      all_to_l1($sformatf("L1 request at reset, round %0d", round));
+      wake_all($sformatf("L1 request at reset, round %0d", round));
+    end
+
+    // only the requests sampled at E-1 are answered
+    if (in_reset[0] != 4 || in_reset[1] + in_reset[2] + in_reset[3] != 0)
+      fail($sformatf("L1 request at reset: %0d, %0d, %0d and %0d answers in reset to 4 requests each at E-1, E0, E1 and E2",
+                     in_reset[0], in_reset[1], in_reset[2], in_reset[3]));
+    $display("L1 request at reset: %0d, %0d, %0d and %0d answers in reset to 4 requests each at E-1, E0, E1 and E2, %0d after",
+             in_reset[0], in_reset[1], in_reset[2], in_reset[3], after_reset);
+  endtask
+
+  // ==========================================================================
   // reset_overlap: fabric reset inside a long core reset
   // ==========================================================================
 
@@ -3913,6 +4004,7 @@ module lpm_tb;
         test_reset_overlap();
         test_reset_at_edge();
         test_beats_through_reset();
+        test_l1_request_at_reset();
       end
       "fabric_reset": begin
         test_fabric_reset();
