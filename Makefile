@@ -323,6 +323,7 @@ signoff: port-gds port-views top-gds kit-views $(PORT_DIR)/pins.txt $(TOP_DIR)/p
 	step level_port     signoff run signoff/$(PORT).toml; \
 	step level_top      signoff run signoff/$(TOP).toml; \
 	step xcheck         sh scripts/xcheck.sh; \
+	step port_bench     sh scripts/port_bench.sh; \
 	step scan_port      sh scripts/scan_shift.sh $(PORT); \
 	step scan_top       sh scripts/scan_shift.sh $(TOP); \
 	step flat_timing    sh scripts/flat_timing.sh; \

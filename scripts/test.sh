@@ -34,8 +34,11 @@ signoff_step() {
 }
 
 # Function checks on the sources
-signoff_step top_function  signoff/lpm_top.toml  --only lock,design,bench,mutants,coverage
-signoff_step port_function signoff/lpm_port.toml --only lock,design,bench,mutants
+signoff_step top_function  signoff/lpm_top.toml  --only lock,design,bench,mutants,coverage,faults
+signoff_step port_function signoff/lpm_port.toml --only lock,design,bench,mutants,faults
+
+# Partition bench at its own pins, at both sizes
+step port_bench sh scripts/port_bench.sh
 
 # Four-state reset check of the RTL
 step xcheck sh scripts/xcheck.sh

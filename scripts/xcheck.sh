@@ -31,18 +31,6 @@ for file in $rtl_files; do
     fi
 done
 
-# The ICG is a kit cell whose model needs timing checks to work, so it is
-# simulated here as a behavioural latch and gate.
-cat > "$work/icg_model.v" <<'EOF'
-module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
-    reg enable_latch;
-    always @(*)
-        if (!CLK)
-            enable_latch = ENA | SE;
-    assign GCLK = CLK & enable_latch;
-endmodule
-EOF
-
 # ----------------------------------------------------------------------------
 # Build and run
 # ----------------------------------------------------------------------------
@@ -55,7 +43,7 @@ fi
 # shellcheck disable=SC2086
 if ! iverilog -g2012 -s lpm_xcheck_tb -o "$work/xcheck.vvp" \
         tb/lpm_xcheck_tb.v $rtl_files \
-        sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v "$work/icg_model.v" \
+        sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v sim/icg_latch.v \
         > "$work/build.log" 2>&1; then
     cat "$work/build.log"
     echo "xcheck: build failed"

@@ -151,3 +151,22 @@ reason = "scan flops are swapped in at the floorplan and the chains stitched aft
 [[rebuilt]]
 committed = "doc/pins/lpm_port.txt"
 built     = "build/lpm_port/pins.txt"
+
+# ----------------------------------------------------------------------------
+# Partition bench and faults
+# ----------------------------------------------------------------------------
+
+# The spine masks some partition outputs in reset, so this bench drives the
+# partition's own pins.
+[[extra_bench]]
+top   = "lpm_port_tb"
+files = ["tb/lpm_port_tb.sv"]
+
+[[fault]]
+patch   = "tests/faults/np_discard_reset.patch"
+command = "sh scripts/port_bench.sh"
+says    = "sw_np_discard is not 0 in reset"
+
+[[fault]]
+patch = "tests/faults/l1_request_reset.patch"
+fails = "bench"
