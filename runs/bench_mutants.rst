@@ -148,3 +148,83 @@ The test for mutant 7 relies on the LTSSM going from L1 straight to L0 or
 L0s. The interface specification does not forbid this, but a link normally
 passes through Recovery, and through Recovery the accept term without
 ``exit_request`` gives the same answer.
+
+5 Faults at the reset edges
+===========================
+
+Two one-line faults of the RTL passed every test of continuous integration
+at commit a035985. Each now has a test that fails on it, and each is planted
+by the sign-off's fault check from a patch in ``tests/faults/``
+(``[[fault]]`` in the sign-off configurations). The RTL is unchanged.
+
+``lpm_egress.v:249``, the reset value of ``np_discard`` set to 1. The
+partition's ``sw_np_discard`` is then high after every edge that samples its
+reset low. No pin of ``lpm_top`` can show this. The partition's
+``sw_credit_init`` is high after each of those edges and after the first edge
+that samples the reset high, and ``np_discard`` is low again by then. The
+spine registers both in the same cycle and clears the pin's pulse while
+``credit_init`` is high. The Monocacy-LPM specification, section 5, gives
+the partition's ``sw_np_discard`` the behaviour of the ``sw<n>_`` pins,
+which give no pulse for a core reset, so the fault is found at the
+partition's own pins.
+
+A new partition testbench (``tb/lpm_port_tb.sv``) drives ``lpm_port`` alone.
+It checks the reset values of the ``sw_``, ``dl_`` and ``stat_`` outputs
+after every edge that samples the reset low. It matches each
+``sw_np_discard`` pulse to the oldest non-posted request discarded at a link
+down and requires one pulse for each. It checks credit returns, whole TLPs on
+``dl_`` and L1 answers three edges after their requests, around 20 core
+resets with a request at each of five edges about the reset.
+``scripts/port_bench.sh`` runs it at ``ORDER_ENTRIES`` = 32 and at 64, the
+larger size built from a copy of ``lpm_port.v`` with the module default
+changed. The bench is also an extra bench of the partition's sign-off, so it
+takes part in the partition's mutants.
+
+``lpm_power.v:75``, the reset of ``l1_request`` removed. A ``dl<n>_l1_req``
+sampled at E1 of a core reset, the partition's last edge before its own
+reset, is then held through the reset. Two edges after the partition leaves
+reset it gives a ``dl<n>_l1_reject`` with no request. No run had made a
+request in the edges about a core reset. The ``core_reset`` run gains the
+test ``l1_request_at_reset``. In four rounds each port takes a request at
+one of E-1, E0, E1 and E2, one port a round at each. The request sampled at
+E-1 must be answered, sampled at E2, the others never, and no port may
+answer after the reset until its next request, which must then be accepted.
+The Monocacy-LPM interface, section 2.1, now states that rule. The port
+agent's L1 answer check now forgets a request whose answer falls due inside
+a core reset.
+
+The results are given in the table below. The runs were ``sh
+scripts/port_bench.sh`` with the design's files and with each patch applied
+to a copy of ``rtl/``, ``signoff run ... --only faults`` at both levels, and
+the top-level bench in a scratch copy with the ``np_discard`` patch.
+
+==================== ====================== ======================
+Fault                Partition bench        Top-level bench,
+                     (32 and 64)            core_reset run
+==================== ====================== ======================
+none                 pass                   pass
+np_discard reset 1   fail at cycle 1        pass
+l1_request unreset   fail at cycle 1927     fail at cycle 49563
+==================== ====================== ======================
+
+The partition bench reports the first fault as ``sw_np_discard is not 0 in
+reset`` and the second as ``L1 answer with no request (reject)``, at cycles
+1927, 2929, 4040 and 4930, one for each style of the reset sweep. The
+top-level bench reports the second as ``L1 accept or reject with no
+request`` on port 2, then as ``L1 request at E1, round 0: port 2 gave 1
+answers after the reset with no request``. Without a fault the new test
+prints "4, 0, 0 and 0 answers in reset to 4 requests each at E-1, E0, E1 and
+E2, 0 after".
+
+With the partition bench as an extra bench, ``signoff run
+signoff/lpm_port.toml --only lock,design,bench,mutants,faults`` passed every
+check: bench 15 of 15, mutants 30 of 30 and control 20 of 20, faults 2 of 2.
+``signoff run signoff/lpm_top.toml --only
+lock,design,bench,mutants,coverage,faults`` passed too: bench 16 of 16,
+lines 100% and branches 99.716% (the test-mode bypass of
+``lpm_reset_sync.v:32`` is the one branch missed), mutants 30 of 30 and
+control 20 of 20, faults 1 of 1. The partition bench takes about 0.1 s of
+simulation at each size, and each of its two builds about 15 s. Gate-level
+simulation of the new tests is part of the full sign-off and was not run
+with these runs.
+

@@ -93,11 +93,12 @@ The test command, as continuous integration runs it:
 
     make test
 
-Continuous integration runs the bench, mutants and coverage of the sources
-through `signoff`, the partition's bench and mutants, the four-state reset
-check, both levels through placement (the
-top on the placed partition's abstract), `signoff --early` on both placed
-levels and the floorplan and scan check.
+Continuous integration runs the bench, mutants, coverage and planted faults
+of the sources through `signoff`, the partition's bench, mutants and planted
+faults, the partition's own testbench at `ORDER_ENTRIES` of 32 and 64
+(`scripts/port_bench.sh`), the four-state reset check, both levels through
+placement (the top on the placed partition's abstract), `signoff --early` on
+both placed levels and the floorplan and scan check.
 
 | Target | What it builds or runs |
 |---|---|
@@ -105,7 +106,7 @@ levels and the floorplan and scan check.
 | `make port-gds port-views` | the routed partition (with a reroute stage in rounds for nets left in router violations, a threshold-voltage ECO and a slew-buffer ECO with its own reroute), its GDS, LEF and a Liberty model per corner |
 | `make handoff RUN=N` | the chip hand-off views, standalone constraints (checked port by port against the project's), pin orders and flat timing from the final databases, with a manifest |
 | `make top-gds` | the top on the routed partition, with the H-tree, a hold and slew repair stage on the routed top, GDS, netlist and SPEF |
-| `make signoff` | both levels from the sources to GDS and both pin orders, then `signoff` on both levels and the project's own checks (scan shift, flat timing with its worst-path excerpt, SLVT share, floorplan, clock figures, four-state reset) |
+| `make signoff` | both levels from the sources to GDS and both pin orders, then `signoff` on both levels and the project's own checks (scan shift, flat timing with its worst-path excerpt, SLVT share, floorplan, clock figures, four-state reset, partition testbench) |
 | `make model` | the Murphi models of the release order and their broken variants |
 
 The build folder is `build/`. Stages are redone when their inputs' content
@@ -127,8 +128,9 @@ OpenROAD-flow-scripts platform folder (`$FLOW_HOME/platforms/asap7`).
 | Folder | Contents |
 |---|---|
 | rtl/ | RTL, one module per file |
-| sim/ | simulation models of the SRAM macros |
-| tb/ | testbench and reference model |
+| sim/ | simulation models of the SRAM macros, and of the clock gate for the project's own simulations |
+| tb/ | top-level testbench with its reference model, and the partition's testbench |
+| tests/ | counterexamples of the models and the faults that the sign-off plants |
 | model/ | Murphi models of the release ordering |
 | constraints/ | SDC by level and mode |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
