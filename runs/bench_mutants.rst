@@ -228,3 +228,10 @@ simulation at each size, and each of its two builds about 15 s. Gate-level
 simulation of the new tests is part of the full sign-off and was not run
 with these runs.
 
+The partition bench takes 16 non-posted and 16 completion header credits at
+both sizes, the number at ``ORDER_ENTRIES`` = 32. At 64 the order entries
+from 16 to 31 of each ring are reached only as the rings wrap, never with
+more than 16 in use. The bench drives the configuration inputs with fixed
+values (L1 enabled, L0s and L1.2 off), so the partition's L0s and L1.2
+outputs are checked only for their reset values.
+
