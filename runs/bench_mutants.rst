@@ -235,3 +235,31 @@ more than 16 in use. The bench drives the configuration inputs with fixed
 values (L1 enabled, L0s and L1.2 off), so the partition's L0s and L1.2
 outputs are checked only for their reset values.
 
+One ``make signoff THREADS=8`` in a fresh clone of de33250 with an empty
+build folder then rebuilt both levels as runs 52 (partition) and 53 (top),
+with the RTL and flow of release 1.3. The partition routed as in run 50:
+43 router violations after detailed route, then 7, 1 and none after the
+three reroute rounds. Both levels gave SIGNOFF PASS, and every step of
+``make signoff`` passed, 12 of 12 with the new partition bench. The figures
+equal those of runs 50 and 51, and the record check passed against them at
+both levels. The flat excerpt equals the one committed from run 51.
+
+======================= ============================ ============================
+Check                   Partition (run 52)           Top (run 53)
+======================= ============================ ============================
+signoff                 SIGNOFF PASS, 30 passed      SIGNOFF PASS, 31 passed
+bench                   15 of 15                     16 of 16
+gatesim                 24 of 24                     24 of 24
+mutants                 30 of 30, control 20 of 20   30 of 30, control 20 of 20
+coverage                lines 100%, branches 100%    lines 100%, branches 99.716%
+faults                  2 of 2                       1 of 1
+setup at SS, hold at FF +22.9 ps, +4.7 ps            +25.8 ps, +4.4 ps
+======================= ============================ ============================
+
+Gate-level simulation of ``l1_request_at_reset`` therefore ran on the
+synthesized and final netlists of both levels, with no cell delays. The
+partition bench is an extra bench, which the gatesim check does not run. The
+faults check was not applicable before these runs, because no fault was
+listed, which is why each level passes one more check than in runs 50 and
+51.
+

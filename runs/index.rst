@@ -66,4 +66,6 @@ No. Level and netlist    Stage      WNS (ps) TNS (ps)   Hold (ps) GR overflow DR
 49  lpm_top, release     sign-off   +61.5    0          +5.8      0           0       2,090    release_1_2.rst
 50  lpm_port, 1.3 RTL    sign-off   +22.9    0          +4.7      0           0       4,443    release_1_3.rst
 51  lpm_top, 1.3 RTL     sign-off   +25.8    0          +4.4      0           0       2,106    release_1_3.rst
+52  lpm_port, 1.3 RTL    sign-off   +22.9    0          +4.7      0           0       4,443    bench_mutants.rst
+53  lpm_top, 1.3 RTL     sign-off   +25.8    0          +4.4      0           0       2,106    bench_mutants.rst
 === ==================== ========== ======== ========== ========= =========== ======= ======== =======================

@@ -24,11 +24,15 @@ every own check of `make signoff` passes. One `make signoff THREADS=8` in a
 fresh clone with an empty build folder built both levels as runs 50
 (partition) and 51 (top). The clone was made at d02f81a, and the partition's
 reroute stage was mended twice and restarted during the run (3b07004,
-24eafe0), so the sign-off steps ran at 24eafe0. The commits after it change
-only documents and records. The figures of both levels were then recorded
-with `signoff run --record`, and each level signed off again against that
-record. `signoff/pending` is empty. The run record is
-`runs/release_1_3.rst`.
+24eafe0), so the sign-off steps ran at 24eafe0. The figures of both levels
+were then recorded with `signoff run --record`, and each level signed off
+again against that record. The run record is `runs/release_1_3.rst`. Later
+commits add tests and planted faults but no change to the RTL or the flow.
+A second `make signoff THREADS=8` in a fresh clone of de33250 built the same
+layout as runs 52 and 53, and both levels gave SIGNOFF PASS (30 and 31
+checks passed) with the figures of runs 50 and 51. Every own check passed,
+the partition testbench included (`runs/bench_mutants.rst`, section 5).
+`signoff/pending` is empty.
 
 The release 1.1 ECO is no longer built or checked. Its patches (`eco/`),
 scripts (`flow/eco_cones.py`, `flow/eco_top.tcl`, `flow/eco_top.sh`,
